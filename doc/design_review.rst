@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan of Urson-BRU was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it. Each finding below is a fault shown
+with such a case. Rows R1 to R14 come from the first review, which covered normal
+operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
+of the handshakes and resets. The specification already contains each fix. A row is
+closed when the run that covers it passes on the signed-off design, and a later change
+to the architecture is reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Macro clocks arrived 60 ps after their bank-side registers. At FF a macro
+       input then needed data 118 ps after the launch edge against 35 ps from a scan
+       flop, so about 2,100 inputs would need some 12,000 hold buffers.
+     - serious
+     - Feed the macro clocks about 60 ps before the registers that drive them. Hold
+       then needs about -2 ps, and the read path gains 60 ps.
+     - sign-off timing at SS and FF after the clock tree (hold)
+     - open
+   * - R2
+     - With four banks and one parent in the arbiter, each writeback blocks a child,
+       so a level of 96 parents takes about 170 cycles against 128 for 1.25 N + 8.
+       Five to seven banks cannot split 512 slots over eight 64-row macros.
+     - serious
+     - ``BANKS`` is 4 or 8. With 4, the arbiter also grants the next descriptor's
+       reads into idle banks.
+     - test=workload at the chosen ``BANKS``, placed-cell count in the runs table
+     - open
+   * - R3
+     - A level barrier that opened one cycle after the last writeback grant made the
+       drain D + 1, which is 9 against the limit of 8 once both spare stages are used.
+     - serious
+     - Open the barrier in the cycle of the last writeback grant. A read of that bank
+       loses to the write and retries, and a level takes N - 1 + D cycles.
+     - test=workload, test=conflicts (no child read older than its last writeback)
+     - open
+   * - R4
+     - Whether a level is conflict-free depends on D, which the driver could not
+       read. A level of six parents or fewer is conflict-free in any case, and the
+       throughput could be shown on such a level.
+     - serious
+     - The specification fixes D and CONFIG reports it. Conflict-free is defined
+       against D, and throughput is measured on a level of at least 64 parents.
+     - test=workload, with both conflict counters 0 over the measured level
+     - open
+   * - R5
+     - ``tri_ready`` stayed high until the last leaf write, some cycles after the last
+       ``tri_last`` beat. Triangles of the next pass could then be taken during the
+       first level.
+     - serious
+     - Count accepted ``tri_last`` beats at the input register and drop ``tri_ready``
+       after the LEAF_COUNT-th.
+     - test=protocol
+     - open
+   * - R6
+     - The register side could not see a core reset. A start written during it was
+       acknowledged and lost, STATUS hung, and a snapshot read waited for the whole
+       reset.
+     - serious
+     - Synchronize the core's reset state to ``reg_clk``, carry start as a request and
+       acknowledge, record a refused start in STATUS, and answer snapshot reads from
+       the last captured words during a core reset. S3 extends this fix.
+     - test=core_reset
+     - open
+   * - R7
+     - Synchronous resets act two edges after the pin, so a ready or valid output
+       could complete a transfer after its reset pin had fallen.
+     - serious
+     - Replaced by the fix of S2. The outputs are gated by the synchronized reset, so
+       no port accepts a transfer while its logic is in reset and no output changes
+       asynchronously. A transfer before that cycle is a normal one.
+     - test=core_reset, test=reg_reset
+     - open
+   * - R8
+     - The cell ceiling of 96,000 would pass a netlist of up to three times the
+       planned size.
+     - serious (as reported)
+     - No change. The ceiling only stops a runaway netlist, since synthesis settings
+       alone move the count by half. The planned size is measured and reported
+       against its target.
+     - placed-cell count in the runs table
+     - open
+   * - R9
+     - The quantizer read the child registers one cycle after the merge, when they
+       already held the next parent's children.
+     - minor
+     - The four child boxes travel with the parent box into the quantizer.
+     - test=workload, test=random,case=random1, test=random,case=random2
+     - open
+   * - R10
+     - A node waiting in the staging buffer had no address, and its output index
+       could not be rebuilt.
+     - minor
+     - Keep the output index in node bits 333:320 of the staged word, which never
+       reach L1.
+     - test=backpressure (all staging entries filled)
+     - open
+   * - R11
+     - A core sized from the netlist before scan replacement reaches 53% to 54% once
+       the scan flops are in.
+     - minor
+     - Starting utilization counts the cells after scan replacement, with taps, plus
+       the macros, before repair and clock tree.
+     - the floorplan check in CI
+     - open
+   * - R12
+     - Sign-off adds 3.5 mW to each macro on top of its Liberty clock power, about
+       twice the stated figure.
+     - minor
+     - No change. The error is on the safe side for IR drop, and the specification
+       states it.
+     - the sign-off ir check
+     - open
+   * - R13
+     - With ``node_ready`` low the output register's clock gate stays closed, so a
+       core reset alone left ``node_valid`` and the aborted pass's node in place for
+       L1 to take later.
+     - serious
+     - OR the domain's reset into every clock-gate enable.
+     - test=core_reset (reset while ``node_ready`` is low)
+     - open
+   * - R14
+     - Exponents need 279 values, more than an 8-bit field holds, and a zero extent
+       has no smallest exponent.
+     - minor
+     - Three 9-bit fields and the child mask share bytes 12 to 15. A zero extent takes
+       the lowest exponent.
+     - test=numeric (extents of zero, one denormal step and near twice the FP32
+       maximum)
+     - open
+   * - S1
+     - A descriptor of the next pass could enter the queue before that pass started,
+       and the level barrier then let its first parent read the previous pass's
+       boxes.
+     - serious
+     - Accept descriptors only after an accepted start, and hold ``sched_ready`` low
+       once PARENT_COUNT have been accepted, counted at the port handshake.
+     - test=protocol
+     - open
+   * - S2
+     - The raw reset pins forced ``node_valid``, ``tri_ready``, ``sched_ready`` and
+       ``reg_ack`` low asynchronously, so a neighbour on a running clock could see
+       them change inside its setup window.
+     - serious
+     - Gate these outputs with their domain's synchronized reset, in the cycle in
+       which it resets the logic behind them. The raw-pin paths are removed and the
+       outputs are timed as ordinary outputs.
+     - test=core_reset, test=reg_reset, sign-off timing at SS and FF after the clock
+       tree
+     - open
+   * - S3
+     - A core reset shorter than a ``reg_clk`` period just after a start is missed by
+       the register side. With ``reg_clk`` edges at 0, 4, 8 and 12 ns, a start
+       request raised at 0 and acknowledged by about 3 ns, and a three-cycle core
+       reset from 4.5 to 7.3 ns, the core leaves reset, still sees the request high
+       and starts a second pass.
+     - serious
+     - The core holds a reset notice until the register side acknowledges it. The
+       register side withdraws its requests on the notice, and the core accepts no
+       start until it has seen them low.
+     - test=core_reset (short core reset just after a start)
+     - open
