@@ -71,7 +71,7 @@ module bru_merge (
     .gated_clk  (merge_clk)
   );
 
-  // Hold the child registers
+  // Copy the child registers, which may reload with the next parent's reads in the next cycle
   logic [767:0] held_boxes;
   logic [3:0]   held_mask;
   logic [8:0]   held_slot;

@@ -60,11 +60,19 @@ module bru_quant_lane #(
   // Subtract the origin
   // A negative coordinate always has a negative origin, so the lane and origin carries never
   // both apply and one carry input is enough.
-  logic        carry;
-  logic [31:0] difference;
+  logic       carry;
+  logic       low_carry;
+  logic       low_zero;
+  logic [7:0] floor_value;
 
   assign carry = window_sign ? ~window_sticky : origin_carry;
-  assign difference = window + origin_window + {31'd0, carry};
+  assign low_carry = 1'(({1'b0, window[23:0]} + {1'b0, origin_window[23:0]} + 25'(carry)) >> 24);
+  assign floor_value = window[31:24] + origin_window[31:24] + {7'd0, low_carry};
+
+  // Detect a zero low part beside the adder instead of after it
+  // The low sum is zero exactly when each bit's half sum equals the carry that a zero sum
+  // would bring in from the bit below.
+  assign low_zero = (window[23:0] ^ origin_window[23:0]) == {window[22:0] | origin_window[22:0], carry};
 
   // Sum stage, clocked every cycle because it is narrow
   logic [7:0] sum_floor;
@@ -75,8 +83,8 @@ module bru_quant_lane #(
   logic       sum_distinct;
 
   always_ff @(posedge clk) begin
-    sum_floor <= difference[31:24];
-    sum_inexact <= (|difference[23:0]) | window_sticky | origin_sticky;
+    sum_floor <= floor_value;
+    sum_inexact <= ~low_zero | window_sticky | origin_sticky;
     sum_tiny <= window_sticky & origin_sticky;
     sum_present <= window_present;
     sum_flat <= window_flat;

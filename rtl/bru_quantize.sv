@@ -30,6 +30,7 @@ module bru_quantize (
   logic order_valid;
   logic align_valid;
   logic extent_valid;
+  logic lead_valid;
   logic scale_valid;
   logic window_valid;
   logic sum_valid;
@@ -39,6 +40,7 @@ module bru_quantize (
       order_valid <= 1'b0;
       align_valid <= 1'b0;
       extent_valid <= 1'b0;
+      lead_valid <= 1'b0;
       scale_valid <= 1'b0;
       window_valid <= 1'b0;
       sum_valid <= 1'b0;
@@ -47,7 +49,8 @@ module bru_quantize (
       order_valid <= merge_valid;
       align_valid <= order_valid;
       extent_valid <= align_valid;
-      scale_valid <= extent_valid;
+      lead_valid <= extent_valid;
+      scale_valid <= lead_valid;
       window_valid <= scale_valid;
       sum_valid <= window_valid;
       quant_valid <= sum_valid;
@@ -58,6 +61,7 @@ module bru_quantize (
   logic order_clk;
   logic align_clk;
   logic extent_clk;
+  logic lead_clk;
   logic scale_clk;
   logic window_clk;
   logic sum_clk;
@@ -84,9 +88,16 @@ module bru_quantize (
     .gated_clk  (extent_clk)
   );
 
-  bru_clock_gate scale_gate (
+  bru_clock_gate lead_gate (
     .clk        (clk),
     .enable     (extent_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk  (lead_clk)
+  );
+
+  bru_clock_gate scale_gate (
+    .clk        (clk),
+    .enable     (lead_valid | rst),
     .test_enable(scan_en),
     .gated_clk  (scale_clk)
   );
@@ -116,6 +127,7 @@ module bru_quantize (
   logic [113:0] order_parent;
   logic [113:0] align_parent;
   logic [113:0] extent_parent;
+  logic [113:0] lead_parent;
   logic [113:0] scale_parent;
   logic [113:0] window_parent;
   logic [113:0] sum_parent;
@@ -135,8 +147,12 @@ module bru_quantize (
     extent_parent <= align_parent;
   end
 
+  always_ff @(posedge lead_clk) begin
+    lead_parent <= extent_parent;
+  end
+
   always_ff @(posedge scale_clk) begin
-    scale_parent <= extent_parent;
+    scale_parent <= lead_parent;
   end
 
   always_ff @(posedge window_clk) begin
@@ -158,9 +174,9 @@ module bru_quantize (
 
   // Order the extent operands by magnitude
   logic [767:0] order_children;
-  logic [23:0]  order_major [3];
-  logic [23:0]  order_minor [3];
-  logic [4:0]   order_distance [3];
+  logic [23:0]  order_upper [3];
+  logic [2:0]   order_upper_major;
+  logic [7:0]   order_distance [3];
   logic [2:0]   order_subtract;
   logic [7:0]   order_major_level [3];
 
@@ -169,30 +185,32 @@ module bru_quantize (
   end
 
   for (genvar axis = 0; axis < 3; axis++) begin : order_axes
-    logic [31:0] lower_word;
+    logic        lower_sign;
+    logic [7:0]  lower_field;
     logic [31:0] upper_word;
     logic [7:0]  lower_level;
     logic [7:0]  upper_level;
-    logic [8:0]  upper_excess;
+    logic [7:0]  upper_excess;
     logic [7:0]  lower_excess;
+    logic        upper_not_smaller;
     logic        same_sign;
     logic        upper_major;
-    logic [7:0]  distance;
 
-    assign lower_word = merge_box[32 * axis +: 32];
+    assign lower_sign = merge_box[32 * axis + 31];
+    assign lower_field = merge_box[32 * axis + 23 +: 8];
     assign upper_word = merge_box[96 + 32 * axis +: 32];
-    assign lower_level = level_of(lower_word[30:23]);
+    assign lower_level = level_of(lower_field);
     assign upper_level = level_of(upper_word[30:23]);
-    assign upper_excess = {1'b0, upper_level} - {1'b0, lower_level};
+    assign upper_excess = upper_level - lower_level;
     assign lower_excess = lower_level - upper_level;
-    assign same_sign = lower_word[31] == upper_word[31];
-    assign upper_major = same_sign ? ~upper_word[31] : ~upper_excess[8];
-    assign distance = upper_major ? upper_excess[7:0] : lower_excess;
+    assign upper_not_smaller = (upper_word[30:23] >= lower_field) | (lower_field[7:1] == 7'd0);
+    assign same_sign = lower_sign == upper_word[31];
+    assign upper_major = same_sign ? ~upper_word[31] : upper_not_smaller;
 
     always_ff @(posedge order_clk) begin
-      order_major[axis] <= upper_major ? significand_of(upper_word[30:0]) : significand_of(lower_word[30:0]);
-      order_minor[axis] <= upper_major ? significand_of(lower_word[30:0]) : significand_of(upper_word[30:0]);
-      order_distance[axis] <= (distance > 8'd25) ? 5'd25 : distance[4:0];
+      order_upper[axis] <= significand_of(upper_word[30:0]);
+      order_upper_major[axis] <= upper_major;
+      order_distance[axis] <= upper_major ? upper_excess : lower_excess;
       order_subtract[axis] <= same_sign;
       order_major_level[axis] <= upper_major ? upper_level : lower_level;
     end
@@ -202,6 +220,7 @@ module bru_quantize (
   logic [11:0] order_distinct;
   logic [11:0] align_distinct;
   logic [11:0] extent_distinct;
+  logic [11:0] lead_distinct;
   logic [11:0] scale_distinct;
 
   for (genvar i = 0; i < 4; i++) begin : distinct_children
@@ -220,109 +239,117 @@ module bru_quantize (
     extent_distinct <= align_distinct;
   end
 
+  always_ff @(posedge lead_clk) begin
+    lead_distinct <= extent_distinct;
+  end
+
   always_ff @(posedge scale_clk) begin
-    scale_distinct <= extent_distinct;
+    scale_distinct <= lead_distinct;
   end
 
   // Align the minor operand, keeping a sticky bit
   // One guard bit is enough because a sticky bit is only set when the levels differ by two
   // or more, and then at most one leading bit cancels.
-  logic [23:0] align_major [3];
-  logic [24:0] align_minor [3];
-  logic [2:0]  align_sticky;
-  logic [2:0]  align_subtract;
-  logic [8:0]  align_base [3];
-  logic [9:0]  level_reference [3];
+  logic [767:0] align_children;
+  logic [23:0]  align_major [3];
+  logic [25:0]  align_addend [3];
+  logic [2:0]   align_carry;
+  logic [2:0]   align_sticky;
+  logic [8:0]   align_base [3];
+  logic [9:0]   align_reference [3];
+
+  always_ff @(posedge align_clk) begin
+    align_children <= order_children;
+  end
 
   for (genvar axis = 0; axis < 3; axis++) begin : align_axes
+    logic [23:0] lower;
+    logic [23:0] major;
+    logic [23:0] minor;
+    logic [4:0]  distance;
     logic [24:0] minor_extended;
-    logic [24:0] dropped_mask;
+    logic [24:0] aligned;
+    logic        sticky;
 
-    assign minor_extended = {order_minor[axis], 1'b0};
-    assign dropped_mask = ~(25'h1FF_FFFF << order_distance[axis]);
-    assign level_reference[axis] = {2'b0, order_major_level[axis]} - 10'd55;
+    assign lower = significand_of(order_parent[32 * axis +: 31]);
+    assign major = order_upper_major[axis] ? order_upper[axis] : lower;
+    assign minor = order_upper_major[axis] ? lower : order_upper[axis];
+    assign distance = (order_distance[axis] > 8'd25) ? 5'd25 : order_distance[axis][4:0];
+    assign minor_extended = {minor, 1'b0};
+    assign aligned = minor_extended >> distance;
+    assign sticky = |(minor_extended & ~(25'h1FF_FFFF << distance));
 
+    // Keep the major level less 2 as the exponent base and less 55 as the shift reference
     always_ff @(posedge align_clk) begin
-      align_major[axis] <= order_major[axis];
-      align_minor[axis] <= minor_extended >> order_distance[axis];
-      align_sticky[axis] <= |(minor_extended & dropped_mask);
-      align_subtract[axis] <= order_subtract[axis];
+      align_major[axis] <= major;
+      align_addend[axis] <= order_subtract[axis] ? ~{1'b0, aligned} : {1'b0, aligned};
+      align_carry[axis] <= order_subtract[axis] & ~sticky;
+      align_sticky[axis] <= sticky;
       align_base[axis] <= {1'b0, order_major_level[axis]} - 9'd2;
+      align_reference[axis] <= {2'b0, order_major_level[axis]} - 10'd55;
+    end
+  end
+
+  // Subtract or add the aligned magnitudes
+  logic [25:0] extent_window [3];
+  logic [2:0]  extent_sticky;
+  logic [8:0]  extent_base [3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : extent_axes
+    always_ff @(posedge extent_clk) begin
+      extent_window[axis] <= {1'b0, align_major[axis], 1'b0} + align_addend[axis] + {25'd0, align_carry[axis]};
+      extent_sticky[axis] <= align_sticky[axis];
+      extent_base[axis] <= align_base[axis];
     end
   end
 
   // Find each coordinate's level relative to the major operand
   // Coordinates 0 to 23 are the child bounds in output byte order and 24 to 26 the origin of
   // each axis. Each keeps its sign and significand beside the level offset.
-  logic [24:0] align_coordinates [27];
-  logic [9:0]  align_offsets [27];
+  logic [24:0] extent_coordinates [27];
+  logic [9:0]  extent_offsets [27];
 
-  for (genvar n = 0; n < 27; n++) begin : align_lanes
+  for (genvar n = 0; n < 27; n++) begin : extent_lanes
     localparam int Axis = n % 3;
 
     logic [31:0] coordinate;
 
     if (n < 24) begin : child
-      assign coordinate = order_children[32 * n +: 32];
+      assign coordinate = align_children[32 * n +: 32];
     end else begin : origin
-      assign coordinate = order_parent[32 * Axis +: 32];
+      assign coordinate = align_parent[32 * Axis +: 32];
     end
-
-    always_ff @(posedge align_clk) begin
-      align_coordinates[n] <= {coordinate[31], significand_of(coordinate[30:0])};
-      align_offsets[n] <= {2'b0, level_of(coordinate[30:23])} - level_reference[Axis];
-    end
-  end
-
-  // Subtract or add the aligned magnitudes
-  logic [24:0] extent_coordinates [27];
-  logic [9:0]  extent_offsets [27];
-  logic [25:0] extent_window [3];
-  logic [2:0]  extent_sticky;
-  logic [8:0]  extent_base [3];
-
-  always_ff @(posedge extent_clk) begin
-    extent_coordinates <= align_coordinates;
-    extent_offsets <= align_offsets;
-  end
-
-  for (genvar axis = 0; axis < 3; axis++) begin : extent_axes
-    logic [25:0] addend;
-    logic        carry;
-
-    assign addend = align_subtract[axis] ? ~{1'b0, align_minor[axis]} : {1'b0, align_minor[axis]};
-    assign carry = align_subtract[axis] & ~align_sticky[axis];
 
     always_ff @(posedge extent_clk) begin
-      extent_window[axis] <= {1'b0, align_major[axis], 1'b0} + addend + {25'd0, carry};
-      extent_sticky[axis] <= align_sticky[axis];
-      extent_base[axis] <= align_base[axis];
+      extent_coordinates[n] <= {coordinate[31], significand_of(coordinate[30:0])};
+      extent_offsets[n] <= {2'b0, level_of(coordinate[30:23])} - align_reference[Axis];
     end
   end
 
-  // Find the scale exponent from the leading one of the extent
-  logic [24:0] scale_coordinates [27];
-  logic [9:0]  scale_shifts [27];
-  logic [2:0]  scale_flat;
-  logic [5:0]  rounded_lead [3];
+  // Find the leading one of the extent
+  logic [24:0] lead_coordinates [27];
+  logic [9:0]  lead_offsets [27];
+  logic [4:0]  lead_position [3];
+  logic [2:0]  lead_increment;
+  logic [2:0]  lead_flat;
+  logic [8:0]  lead_base [3];
 
-  always_ff @(posedge scale_clk) begin
-    scale_coordinates <= extent_coordinates;
+  for (genvar n = 0; n < 27; n++) begin : lead_lanes
+    always_ff @(posedge lead_clk) begin
+      lead_coordinates[n] <= extent_coordinates[n];
+      lead_offsets[n] <= extent_offsets[n];
+    end
   end
 
-  for (genvar axis = 0; axis < 3; axis++) begin : scale_axes
+  for (genvar axis = 0; axis < 3; axis++) begin : lead_axes
     logic [25:0] window;
     logic [25:0] above_any;
     logic [18:0] below_any;
     logic [25:0] leading;
     logic [25:0] saturated;
-    logic [4:0]  lead;
-    logic        increment;
-    logic        flat;
+    logic [4:0]  position;
 
     assign window = extent_window[axis];
-    assign flat = ~|window;
-
     assign above_any[25] = 1'b0;
     assign below_any[0] = extent_sticky[axis];
     assign saturated[6:0] = '0;
@@ -340,28 +367,44 @@ module bru_quantize (
     end
 
     assign leading = window & ~above_any;
-    assign increment = |(leading & saturated);
 
     always_comb begin
-      lead = 5'd0;
+      position = 5'd0;
       for (int k = 0; k < 26; k++) begin
-        lead = lead | (leading[k] ? 5'(k) : 5'd0);
+        position = position | (leading[k] ? 5'(k) : 5'd0);
       end
     end
 
-    // An extent just above 255 steps rounds the leading one up by a place
-    assign rounded_lead[axis] = {1'b0, lead} + {5'd0, increment};
-
-    always_ff @(posedge scale_clk) begin
-      scale_exponents[9 * axis +: 9] <= flat ? 9'd0 : extent_base[axis] + {3'd0, rounded_lead[axis]};
-      scale_flat[axis] <= flat;
+    // An extent just above 255 steps moves the leading one up by a place
+    always_ff @(posedge lead_clk) begin
+      lead_position[axis] <= position;
+      lead_increment[axis] <= |(leading & saturated);
+      lead_flat[axis] <= ~|window;
+      lead_base[axis] <= extent_base[axis];
     end
   end
 
-  // Shift each significand so that bits 54:23 of a 55-bit field form the window
+  // Form the exponent field and the shift of every coordinate
+  // The shift places the significand in a 55-bit field whose bits 54:23 form the window.
+  logic [24:0] scale_coordinates [27];
+  logic [9:0]  scale_shifts [27];
+  logic [2:0]  scale_flat;
+
+  always_ff @(posedge scale_clk) begin
+    scale_flat <= lead_flat;
+  end
+
+  for (genvar axis = 0; axis < 3; axis++) begin : scale_axes
+    always_ff @(posedge scale_clk) begin
+      scale_exponents[9 * axis +: 9] <= lead_flat[axis] ? 9'd0 : lead_base[axis] + {4'd0, lead_position[axis]} + {8'd0, lead_increment[axis]};
+    end
+  end
+
+  // Subtract the lead and its increment as one add with a carry
   for (genvar n = 0; n < 27; n++) begin : scale_lanes
     always_ff @(posedge scale_clk) begin
-      scale_shifts[n] <= extent_offsets[n] - {4'd0, rounded_lead[n % 3]};
+      scale_coordinates[n] <= lead_coordinates[n];
+      scale_shifts[n] <= lead_offsets[n] + {5'h1F, ~lead_position[n % 3]} + {9'd0, ~lead_increment[n % 3]};
     end
   end
 
