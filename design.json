@@ -20,32 +20,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "urson_bru_tb",
-    "files": ["tests/tb/urson_bru_tb.sv"],
+    "files": [
+      "tests/tb/urson_bru_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload",
+      "+test=random +case=random1 +seed=1",
+      "+test=random +case=random2 +seed=2",
+      "+test=conflicts +case=conflicts",
+      "+test=backpressure +case=backpressure",
+      "+test=numeric +case=numeric",
+      "+test=core_reset +case=reset",
+      "+test=register_reset +case=random2",
+      "+test=start_reset",
+      "+test=protocol +case=random1"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bru_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/urson_bru_func.sdc"]
+    "sdc": [
+      "constraints/urson_bru_func.sdc"
+    ]
   },
-  "goal": {"figure": "level_drain_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "level_drain_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
