@@ -28,6 +28,7 @@ module bru_packer (
   logic [255:0] low_read;
   logic [255:0] high_read;
   logic [333:0] source_node;
+  logic [333:0] output_source;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [333:0] staged_node;
   logic [5:0]   write_pointer;
@@ -46,6 +47,12 @@ module bru_packer (
   logic         byte_enable;
   logic         output_clk;
   logic [318:0] out_node;
+  logic         output_open;
+  logic         output_load;
+  logic         skid_load;
+  logic         skid_valid;
+  logic         skid_clk;
+  logic [333:0] skid_node;
 
   // Write the empty code for absent children
   for (genvar child = 0; child < 4; child++) begin : child_code
@@ -57,7 +64,9 @@ module bru_packer (
   assign arrival_node = {quant_index, child_offsets, 1'b0, quant_mask, quant_exponents, quant_lower};
 
   // Serve staged nodes before a new arrival
-  assign output_free = ~out_valid | node_ready;
+  // The output stage takes a node whenever its skid register is empty, so node_ready,
+  // which arrives late from L1, reaches only the output and skid registers.
+  assign output_free = ~skid_valid;
   assign load_from_staging = output_free & read_ready;
   assign bypass = output_free & quant_valid & (staging_count == '0);
   assign load_output = load_from_staging | bypass;
@@ -110,24 +119,41 @@ module bru_packer (
     end
   end
 
-  // Output register
+  // Output and skid registers
   assign source_node = read_ready ? staged_node : arrival_node;
+  assign output_open = ~out_valid | node_ready;
+  assign output_load = output_open & (skid_valid | load_output);
+  assign skid_load = load_output & ~output_open;
+  assign output_source = skid_valid ? skid_node : source_node;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
       byte_enable <= 1'b0;
     end else begin
-      out_valid <= load_output | (out_valid & ~node_ready);
-      if (load_output) begin
+      out_valid <= ~output_open | skid_valid | load_output;
+      skid_valid <= skid_valid ? ~output_open : skid_load;
+      if (output_load) begin
         byte_enable <= 1'b1;
       end
     end
   end
 
+  bru_clock_gate skid_gate (
+    .clk        (clk),
+    .enable     (skid_load | rst),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_node <= source_node;
+  end
+
   bru_clock_gate output_gate (
     .clk        (clk),
-    .enable     (load_output | rst),
+    .enable     (output_load | rst),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
@@ -137,8 +163,19 @@ module bru_packer (
       out_node <= '0;
       node_addr <= '0;
     end else begin
-      out_node <= {source_node[319:128], source_node[126:0]};
-      node_addr <= cfg_node_base + {12'd0, source_node[333:320], 6'd0};
+      out_node <= {output_source[319:128], output_source[126:0]};
+      node_addr <= cfg_node_base + {12'd0, output_source[333:320], 6'd0};
+    end
+  end
+
+  // Report the handshake a cycle late to keep node_ready off the sequencer's paths
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_stalled <= 1'b0;
+      node_accepted <= 1'b0;
+    end else begin
+      output_stalled <= out_valid & ~node_ready;
+      node_accepted <= out_valid & node_ready;
     end
   end
 
@@ -146,7 +183,5 @@ module bru_packer (
   assign node_valid = out_valid & ~rst;
   assign node_data = {192'd0, out_node[318:127], 1'b0, out_node[126:0]};
   assign node_byte_en = {24'd0, {40{byte_enable}}};
-  assign output_stalled = node_valid & ~node_ready;
-  assign node_accepted = node_valid & node_ready;
 
 endmodule
