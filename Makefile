@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/urson_bru.toml
 
-.PHONY: help lock test bench model-test cases ci signoff
+.PHONY: help lock test bench model-test cases ci early signoff
 
 help:
 	@echo "make test        bench, model and sign-off function checks (as CI)"
@@ -32,6 +32,10 @@ test: model-test bench
 
 include flow/flow.mk
 
-ci: test place
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Constraints and taps on the placed database
+early: report-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
+
+ci: test report-place early

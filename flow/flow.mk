@@ -1,0 +1,54 @@
+# Urson-BRU flow through global placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RTL ?= rtl
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/urson_bru/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/urson_bru/base
+
+# The platform sets DONT_USE_CELLS after reading the design config, so the
+# list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stages restart where the content of their inputs changed, since a fresh
+# checkout gives every file a new time
+FLOW_STAMPS = python3 $(FLOW_DIR)/scripts/stage_stamps.py --root $(FLOW_ROOT) --config $(FLOW_CONFIG) \
+  --rtl $(FLOW_RTL) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
+
+.PHONY: synth floorplan place report-place floorplan-check-test
+
+synth:
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) synth
+	$(FLOW_STAMPS) record
+	python3 $(FLOW_DIR)/scripts/synth_cells.py $(FLOW_WORK)/reports/asap7/urson_bru/base/synth_stat.txt
+
+# Scan replacement runs on the floorplan database in a session of its own,
+# before macro placement
+floorplan: synth
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) 2_1_floorplan
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=2_1_scan_replace
+	$(FLOW_ORFS) floorplan
+	$(FLOW_STAMPS) record
+
+place: floorplan
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) 3_3_place_gp
+	$(FLOW_STAMPS) record
+
+report-place: place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_3_report_place
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/$(FLOW_CONFIG)
+
+# Plant faults in copies of the placed database, and read bad settings, to see
+# the floorplan check fail on each
+floorplan-check-test: place
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/$(FLOW_CONFIG) \
+	  --self-test $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
