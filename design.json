@@ -61,6 +61,7 @@
       "+test=conflicts +case=conflicts",
       "+test=backpressure +case=backpressure",
       "+test=numeric +case=numeric",
+      "+test=numeric +case=rounding",
       "+test=core_reset +case=reset",
       "+test=register_reset +case=random2",
       "+test=start_reset",

@@ -82,7 +82,8 @@ cycles, which the conflict counters show, but does not change a result.
 Hand-off views
 --------------
 
-The Makefile builds the views with ``make views``.
+The block is handed off with the views below. Their Makefile target is not written yet,
+and the README lists it as open.
 
 .. list-table::
    :header-rows: 1

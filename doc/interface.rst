@@ -275,6 +275,7 @@ A pass runs as follows:
 #. The block sends one node for each descriptor, in descriptor order, to its node
    address. ``node_ready`` may stay low for any time. Nodes then wait inside the block,
    up to the staging depth, and the block stops taking descriptors until they drain.
+   Once ``node_ready`` is high again, the waiting nodes leave back to back, one a cycle.
    No node is lost or reordered.
 #. When all writebacks are done and L1 has taken PARENT_COUNT nodes, busy falls and
    done rises. ROOT_BOX then holds the box of the pass's last descriptor.

@@ -253,13 +253,15 @@ Level barrier
    sees the new box.
 
 Staging credit
-   The packer sends a node straight from its output register while L1 takes it. While
-   ``node_ready`` is low, later nodes go into the staging buffer of 64 entries. A
-   parent is in flight from the loading of its descriptor until its node reaches the
-   output register or the buffer. A descriptor is loaded only when the parents in
-   flight plus the staged nodes are fewer than 64, and only when the buffer is empty
-   or the output is stalled (``node_valid`` high, ``node_ready`` low). Nodes therefore
-   fill the buffer during a stall, and the sequencer pauses while it drains.
+   The packer sends a node straight from its output register while L1 takes it. Its
+   output stage holds two nodes, the output register and a skid register, so that
+   ``node_ready`` reaches only those two. While ``node_ready`` is low, the skid register
+   fills next and later nodes go into the staging buffer of 64 entries. A parent is in
+   flight from the loading of its descriptor until its node reaches the output stage
+   or the buffer. A descriptor is loaded only when the parents in flight plus the
+   staged nodes are fewer than 64, and only when the buffer is empty or the output was
+   stalled in the previous cycle (``node_valid`` high, ``node_ready`` low). Nodes
+   therefore fill the buffer during a stall, and the sequencer pauses while it drains.
 
 Pass done
    The pass is done when PARENT_COUNT writebacks have been granted and PARENT_COUNT

@@ -6,6 +6,7 @@ import math
 import random
 import sys
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -609,6 +610,179 @@ def sized_random_case(name, seed, leaf_count, minimum_parents, node_base):
     raise RuntimeError(f"{name}: no tree with {minimum_parents} parents")
 
 
+# Exact FP32 values for the rounding case
+
+def integer_bits(value):
+    """FP32 pattern of value * 2^-149, which must be representable."""
+    magnitude = abs(value)
+    shift = max(magnitude.bit_length() - 24, 0)
+    if magnitude >> shift << shift != magnitude:
+        raise ValueError(f"{value} * 2^-149 is not an FP32 value")
+    bits = magnitude if shift == 0 else (shift + 1) << 23 | (magnitude >> shift) - (1 << 23)
+    if bits >= 0x7F800000:
+        raise ValueError(f"{value} * 2^-149 is above the FP32 range")
+    return bits | (NEGATIVE_ZERO if value < 0 else 0)
+
+
+def rounded_bits(value, up):
+    """Nearest FP32 value at or below (or above) an exact value in units of 2^-149."""
+    whole = math.ceil(value) if up else math.floor(value)
+    magnitude = abs(whole)
+    shift = max(magnitude.bit_length() - 24, 0)
+    kept = magnitude >> shift << shift
+    if kept != magnitude and (whole < 0) != up:
+        kept += 1 << shift
+    return integer_bits(-kept if whole < 0 else kept)
+
+
+def next_bits(bits, count):
+    """The FP32 value count places above bits in the ordering key."""
+    key = model.fp32_key(bits) + count
+    bits = key & 0x7FFFFFFF if key & 0x80000000 else ~key & 0xFFFFFFFF
+    if (bits >> 23) & 0xFF == 0xFF:
+        raise ValueError("stepped outside the finite FP32 values")
+    return bits
+
+
+def clamp_bits(bits, lower, upper):
+    if model.fp32_key(bits) < model.fp32_key(lower):
+        return lower
+    if model.fp32_key(bits) > model.fp32_key(upper):
+        return upper
+    return bits
+
+
+def probe_bits(rng, lower, upper, variant):
+    """A bound on, or one ulp off, a step boundary of the parent's axis."""
+    origin = model.fp32_integer(lower)
+    step = Fraction(2) ** model.axis_step(lower, upper)
+    steps = math.floor((model.fp32_integer(upper) - origin) / step)
+    count = rng.choice([0, 1, 2, steps - 1, steps, rng.randint(0, steps)])
+    boundary = origin + max(count, 0) * step
+    below = rounded_bits(boundary, False)
+    above = rounded_bits(boundary, True)
+    choices = [below, above, next_bits(below, -1), next_bits(above, 1)]
+    return clamp_bits(choices[variant % 4], lower, upper)
+
+
+# Axis bounds for the rounding case
+
+def origin_below_window(rng, gap, negative, significand):
+    """Lower corner whose set bits reach gap places below the extent's leading bit."""
+    step = rng.randint(gap + 16, 200)
+    origin = significand << (step - 16 - gap)
+    origin = -origin if negative else origin
+    extent = rng.randint(255 << (step - 1), 255 << step)
+    if rng.random() < 0.3:
+        extent = 255 << step
+    lower = integer_bits(origin)
+    return lower, rounded_bits(origin + extent, rng.random() < 0.5)
+
+
+def extent_at_boundary(rng, distance, config, variant):
+    """Bounds whose exponents differ by about distance, with an extent at 255 steps."""
+    minor_shift = 0 if rng.random() < 0.1 else rng.randint(1, 200)
+
+    # Clear the minor bits that alignment to the major bound drops, except in the sticky variant
+    low_zeros = min(distance, 23)
+    if variant == "aligned":
+        minor = 0xFFFFFF >> low_zeros << low_zeros
+    elif variant == "ulp":
+        minor = rng.randrange(1 << 23, 1 << 24) >> low_zeros << low_zeros
+    else:
+        minor = 0xFFFFFF
+    minor <<= minor_shift
+
+    # The major bound puts the extent on, or one ulp off, 255 * 2^k
+    lift = 1 if distance == 0 else 0
+    target = 255 << (minor_shift + 16 + distance + lift)
+    exact = target - minor if config == "straddle" else target + minor
+    major = rounded_bits(exact, rng.random() < 0.5)
+    if variant == "ulp":
+        major = next_bits(major, rng.choice([-1, 1]))
+    minor = integer_bits(minor)
+    if config == "straddle":
+        if rng.random() < 0.5:
+            return minor | NEGATIVE_ZERO, major
+        return major | NEGATIVE_ZERO, minor
+    if config == "positive":
+        return minor, major
+    return major | NEGATIVE_ZERO, minor | NEGATIVE_ZERO
+
+
+def cancelling_extent(rng, ulps, negative, all_ones, across_binade):
+    """Bounds of one sign a few ulps apart, so the extent keeps few bits."""
+    significand = 0xFFFFFF if all_ones else rng.randrange(1 << 23, 1 << 24)
+    if across_binade:
+        significand = 0xFFFFFF - rng.randrange(ulps)
+    smaller = integer_bits(significand << rng.randint(0, 200))
+    larger = next_bits(smaller, ulps)
+    if negative:
+        return larger | NEGATIVE_ZERO, smaller | NEGATIVE_ZERO
+    return smaller, larger
+
+
+def rounding_case(seed):
+    rng = random.Random(seed)
+
+    # Draw the axis bounds, each kind spread over the three axes
+    per_axis = [[], [], []]
+    for gap in range(41):
+        for negative in (False, True):
+            bounds = origin_below_window(rng, gap, negative, 0xFFFFFF)
+            per_axis[(gap + negative) % 3].append(bounds)
+    configs = ("straddle", "positive", "negative")
+    variants = ("aligned", "ulp", "sticky")
+    for distance in range(41):
+        for number, config in enumerate(configs):
+            for turn, variant in enumerate(variants):
+                bounds = extent_at_boundary(rng, distance, config, variant)
+                per_axis[(turn + distance + number) % 3].append(bounds)
+    turn = 0
+    for ulps in (1, 2, 3):
+        for negative in (False, True):
+            for all_ones in (False, True):
+                for across_binade in (False, True):
+                    per_axis[turn % 3].append(cancelling_extent(rng, ulps, negative, all_ones, across_binade))
+                    turn += 1
+    parent_count = max(len(bounds) for bounds in per_axis)
+    for axis in range(3):
+        while len(per_axis[axis]) < parent_count:
+            significand = rng.randrange(1 << 23, 1 << 24) | 1
+            per_axis[axis].append(origin_below_window(rng, rng.randint(0, 40), rng.random() < 0.5, significand))
+        rng.shuffle(per_axis[axis])
+
+    # Give each parent two leaves, one holding each end of every axis
+    leaves = []
+    level_one = []
+    for number in range(parent_count):
+        first = [0] * 6
+        second = [0] * 6
+        for axis in range(3):
+            lower, upper = per_axis[axis][number]
+            top = probe_bits(rng, lower, upper, rng.randrange(4))
+            bottom = probe_bits(rng, lower, upper, rng.randrange(4))
+            if rng.random() < 0.5:
+                first[axis], first[axis + 3], second[axis], second[axis + 3] = lower, top, bottom, upper
+            else:
+                first[axis], first[axis + 3], second[axis], second[axis + 3] = bottom, upper, lower, top
+        children = [TreeNode(triangles=box_triangles(box[:3], box[3:], True)) for box in (first, second)]
+        leaves += children
+        level_one.append(make_parent(children, random_positions(rng, 2)))
+
+    # Merge the parents four at a time up to the root
+    tree_levels = [level_one]
+    while len(tree_levels[-1]) > 1:
+        below = tree_levels[-1]
+        groups = [below[start:start + 4] for start in range(0, len(below), 4)]
+        tree_levels.append([make_parent(group, random_positions(rng, len(group))) for group in groups])
+    breadth_first_indices(tree_levels, 0x200)
+    recycled_slots(rng, leaves, tree_levels)
+    triangles = emit_triangles(rng, leaves, True)
+    descriptors = emit_descriptors(rng, tree_levels, True, False)
+    return Case("rounding", 0x0C000000, triangles, descriptors)
+
+
 def all_cases():
     return [
         lambda: workload_case(1),
@@ -618,6 +792,7 @@ def all_cases():
         lambda: numeric_case(14),
         lambda: sized_random_case("backpressure", 15, 260, 100, 0x7FFF0000),
         lambda: random_case("reset", 16, 14, 0.0, (0.0, 0.3, 0.4, 0.3), False, 0x00010000),
+        lambda: rounding_case(17),
     ]
 
 

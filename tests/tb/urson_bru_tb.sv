@@ -42,6 +42,7 @@ module urson_bru_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTS = 3;
 
   // Design ports
   logic clk;
@@ -590,6 +591,12 @@ module urson_bru_tb;
       node_ready = 1'b0;
     end else if (node_ready_mode == READY_HIGH) begin
       node_ready = 1'b1;
+    end else if (node_ready_mode == READY_BURSTS) begin
+      if (ready_burst == 0) begin
+        node_ready = ~node_ready;
+        ready_burst = 1 + random_below(3);
+      end
+      ready_burst = ready_burst - 1;
     end else begin
       if (ready_burst == 0) begin
         node_ready = random_below(100) < 60;
@@ -926,6 +933,9 @@ module urson_bru_tb;
       end
     end
     $display("drain: %0d nodes back to back after release", burst);
+    if (burst < STAGING_DEPTH) begin
+      fail($sformatf("staged nodes left with gaps: %0d back to back after release", burst));
+    end
 
     // The sequencer stays paused until the buffer has drained
     if (drained < 0) begin
@@ -942,6 +952,66 @@ module urson_bru_tb;
     node_ready_mode = READY_LOW;
     wait_cycles(150);
     node_ready_mode = READY_RANDOM;
+    wait_pass_end(pass_cycle_limit());
+    check_results(1'b0);
+    mixed_traffic_pass();
+  endtask
+
+  // Part-filled staging buffer drained in short node_ready bursts while nodes still arrive
+  task automatic mixed_traffic_pass();
+    logic [31:0] base;
+    int waited;
+    int stalls;
+    int stalled;
+    int arrivals;
+    int peak;
+    base = meta[0] + 32'h0040_0000;
+    $display("pass %0d: staging part filled, then node_ready in bursts of 1 to 3 cycles", pass_count + 1);
+    program_pass(base, meta[1], meta[2]);
+    open_pass(base, int'(meta[1]), int'(meta[2]));
+    node_ready_mode = READY_LOW;
+    start_streams(0, 0, 1'b0);
+    start_pass();
+
+    // Wait for the first node, then alternate short stalls with bursts
+    waited = 0;
+    while (!node_valid) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > pass_cycle_limit()) begin
+        fail("no node presented with node_ready low");
+      end
+    end
+    stalls = 0;
+    stalled = 0;
+    peak = 0;
+    while (nodes_seen < node_limit) begin
+      arrivals = descriptors_taken;
+      node_ready_mode = READY_LOW;
+      stalls = stalls + 1;
+      repeat (6 + random_below(30)) begin
+        @(negedge clk);
+        if (descriptors_taken - nodes_seen > peak) begin
+          peak = descriptors_taken - nodes_seen;
+        end
+      end
+      if (descriptors_taken > arrivals) begin
+        stalled = stalled + 1;
+      end
+      ready_burst = 0;
+      node_ready_mode = READY_BURSTS;
+      repeat (20 + random_below(80)) begin
+        @(negedge clk);
+        if (descriptors_taken - nodes_seen > peak) begin
+          peak = descriptors_taken - nodes_seen;
+        end
+      end
+    end
+    $display("%0d stalls, %0d of them took new descriptors, at most %0d nodes taken and not yet sent", stalls,
+             stalled, peak);
+    if (stalled == 0) begin
+      fail("no descriptor was taken while node_ready was low");
+    end
     wait_pass_end(pass_cycle_limit());
     check_results(1'b0);
   endtask
@@ -1133,9 +1203,35 @@ module urson_bru_tb;
     wait_pass_end(pass_cycle_limit());
     check_results(1'b0);
     run_pass(meta[0], 10, 10, READY_RANDOM, 1'b0);
+    cleared_snapshot_in_core_reset();
     for (int offset = 0; offset < 10; offset++) begin
       start_with_register_reset(offset);
     end
+  endtask
+
+  // Snapshot reads in a core reset that follows a register reset
+  task automatic cleared_snapshot_in_core_reset();
+    $display("register reset after a pass, then snapshot reads during a core reset");
+    if ({meta[7], meta[8], meta[9], meta[10], meta[11], meta[12]} == '0) begin
+      fail("case root box is zero, so cleared snapshot words cannot be told apart");
+    end
+    assert_register_reset();
+    repeat (3) @(posedge reg_clk);
+    release_register_reset();
+    assert_core_reset();
+
+    // Read nothing until the reset notice has crossed, so that no read takes a fresh snapshot
+    repeat (8) @(posedge reg_clk);
+    expect_word(STATUS, 32'h8, "STATUS in a core reset after a register reset");
+    expect_word(CONFLICT_READ, '0, "CONFLICT_READ in a core reset after a register reset");
+    expect_word(CONFLICT_WRITE, '0, "CONFLICT_WRITE in a core reset after a register reset");
+    for (int i = 0; i < 6; i++) begin
+      expect_word(ROOT_BOX + 6'(i), '0, "ROOT_BOX in a core reset after a register reset");
+    end
+    expect_word(STATUS, 32'h8, "STATUS at the end of the core reset");
+    release_core_reset();
+    wait_core_notice_clear();
+    check_core_cleared(1'b0);
   endtask
 
   // Register reset around a start access, which the host keeps requesting
@@ -1218,20 +1314,60 @@ module urson_bru_tb;
                      after_tri_ready ? "core took the start" : "start request"));
     end
 
-    // A new, empty pass must be accepted
     reg_write_word(LEAF_COUNT, '0);
+    empty_pass_accepted($sformatf("a three-cycle reset at offset %0d", offset));
+  endtask
+
+  // A new, empty pass must be accepted
+  task automatic empty_pass_accepted(input string what);
+    logic [31:0] status;
     open_pass(pass_base, 0, 0);
     reg_write_word(CONTROL, 32'h1);
     reg_read_word(STATUS, status);
     if (status[START_REFUSED]) begin
-      fail($sformatf("start refused after a three-cycle reset at offset %0d", offset));
+      fail({"start refused after ", what});
     end
     for (int polls = 0; polls < 20 && !status[DONE]; polls++) begin
       reg_read_word(STATUS, status);
     end
     if (!status[DONE] || status[BUSY]) begin
-      fail($sformatf("empty pass not done after a three-cycle reset at offset %0d", offset));
+      fail({"empty pass not done after ", what});
     end
+  endtask
+
+  // Three-cycle core reset while idle, placed against a reg_clk edge
+  task automatic short_core_reset(input real delay_ns);
+    @(posedge reg_clk);
+    #(delay_ns);
+    rst_n = 1'b0;
+    #(period_ns * 3.0);
+    rst_n = 1'b1;
+  endtask
+
+  // The notice stays set until the register side acknowledges it, so the first read shows it
+  task automatic status_after_short_reset(input real delay_ns);
+    logic [31:0] status;
+    short_core_reset(delay_ns);
+    reg_read_word(STATUS, status);
+    if (status[3:0] != 4'b1000) begin
+      fail($sformatf("STATUS %h on the first read after a three-cycle reset %0.3f ns after reg_clk", status,
+                     delay_ns));
+    end
+    wait_core_notice_clear();
+  endtask
+
+  // A start written at once after a short reset meets the notice and is refused
+  task automatic start_after_short_reset(input real delay_ns);
+    logic [31:0] status;
+    short_core_reset(delay_ns);
+    reg_write_word(CONTROL, 32'h1);
+    reg_read_word(STATUS, status);
+    if (!status[START_REFUSED] || status[BUSY] || status[DONE]) begin
+      fail($sformatf("STATUS %h after a start at once after a three-cycle reset %0.3f ns after reg_clk", status,
+                     delay_ns));
+    end
+    wait_core_notice_clear();
+    empty_pass_accepted($sformatf("a refused start and a three-cycle reset %0.3f ns after reg_clk", delay_ns));
   endtask
 
   task automatic test_start_reset();
@@ -1243,6 +1379,15 @@ module urson_bru_tb;
     for (int offset = 0; offset <= 24; offset += 4) begin
       $display("three-cycle core reset %0d cycles after the start request", offset);
       start_with_reset(1'b0, offset);
+    end
+
+    // Short resets while idle, each followed at once by a STATUS read or a start
+    reg_write_word(LEAF_COUNT, '0);
+    reg_write_word(PARENT_COUNT, '0);
+    for (int step = 0; step < 16; step++) begin
+      $display("three-cycle core reset %0.3f ns after reg_clk, then STATUS and a start", 0.25 * step);
+      status_after_short_reset(0.25 * step);
+      start_after_short_reset(0.25 * step + 0.125);
     end
   endtask
 
