@@ -39,3 +39,28 @@ early: report-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 ci: test report-place early
+
+# Every result from a clean checkout to GDS, then sign-off
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# Project checks beside sign-off, each followed by its bad inputs
+SCAN_NETLIST ?= build/flow_route/results/asap7/urson_bru/base/6_final.v
+LAYOUT_ODB ?= $(PLACED_ODB)
+
+.PHONY: xcheck scan-shift layout-report
+
+# Four-state reset check on RTL with Icarus
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+	$(PYTHON) scripts/xcheck.py --self-test
+
+# Shift through every chain of the stitched netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --self-test
+
+# Vt mix, TT leakage, placed cells and port-register clocks
+layout-report:
+	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB)
+	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) --self-test

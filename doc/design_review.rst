@@ -5,9 +5,10 @@ The plan of Urson-BRU was reviewed before design work, from the requirements and
 plan alone, by working concrete cases through it. Each finding below is a fault shown
 with such a case. Rows R1 to R14 come from the first review, which covered normal
 operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
-of the handshakes and resets. The specification already contains each fix. A row is
-closed when the run that covers it passes on the signed-off design, and a later change
-to the architecture is reviewed the same way and added here.
+of the handshakes and resets. The specification already contains each fix. The status column says
+what has been run so far (commit ``f77ed7a`` for the bench, run place-2 for the
+layout). A row is closed when the run that covers it passes on the signed-off design,
+and a later change to the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ to the architecture is reviewed the same way and added here.
      - Feed the macro clocks about 60 ps before the registers that drive them. Hold
        then needs about -2 ps, and the read path gains 60 ps.
      - sign-off timing at SS and FF after the clock tree (hold)
-     - open
+     - open: no clock tree yet
    * - R2
      - With four banks and one parent in the arbiter, each writeback blocks a child,
        so a level of 96 parents takes about 170 cycles against 128 for 1.25 N + 8.
@@ -36,7 +37,7 @@ to the architecture is reviewed the same way and added here.
      - ``BANKS`` is 4 or 8. With 4, the arbiter also grants the next descriptor's
        reads into idle banks.
      - test=workload at the chosen ``BANKS``, placed-cell count in the runs table
-     - open
+     - bench passes on RTL at 8 banks (103 cycles for 96 parents)
    * - R3
      - A level barrier that opened one cycle after the last writeback grant made the
        drain D + 1, which is 9 against the limit of 8 once both spare stages are used.
@@ -44,7 +45,7 @@ to the architecture is reviewed the same way and added here.
      - Open the barrier in the cycle of the last writeback grant. A read of that bank
        loses to the write and retries, and a level takes N - 1 + D cycles.
      - test=workload, test=conflicts (no child read older than its last writeback)
-     - open
+     - bench passes on RTL
    * - R4
      - Whether a level is conflict-free depends on D, which the driver could not
        read. A level of six parents or fewer is conflict-free in any case, and the
@@ -53,7 +54,7 @@ to the architecture is reviewed the same way and added here.
      - The specification fixes D and CONFIG reports it. Conflict-free is defined
        against D, and throughput is measured on a level of at least 64 parents.
      - test=workload, with both conflict counters 0 over the measured level
-     - open
+     - bench passes on RTL (counters 0 over the level)
    * - R5
      - ``tri_ready`` stayed high until the last leaf write, some cycles after the last
        ``tri_last`` beat. Triangles of the next pass could then be taken during the
@@ -62,7 +63,7 @@ to the architecture is reviewed the same way and added here.
      - Count accepted ``tri_last`` beats at the input register and drop ``tri_ready``
        after the LEAF_COUNT-th.
      - test=protocol
-     - open
+     - bench passes on RTL
    * - R6
      - The register side could not see a core reset. A start written during it was
        acknowledged and lost, STATUS hung, and a snapshot read waited for the whole
@@ -72,7 +73,7 @@ to the architecture is reviewed the same way and added here.
        acknowledge, record a refused start in STATUS, and answer snapshot reads from
        the last captured words during a core reset. S3 extends this fix.
      - test=core_reset
-     - open
+     - bench passes on RTL
    * - R7
      - Synchronous resets act two edges after the pin, so a ready or valid output
        could complete a transfer after its reset pin had fallen.
@@ -81,7 +82,7 @@ to the architecture is reviewed the same way and added here.
        no port accepts a transfer while its logic is in reset and no output changes
        asynchronously. A transfer before that cycle is a normal one.
      - test=core_reset, test=reg_reset
-     - open
+     - replaced by S2
    * - R8
      - The cell ceiling of 96,000 would pass a netlist of up to three times the
        planned size.
@@ -90,14 +91,14 @@ to the architecture is reviewed the same way and added here.
        alone move the count by half. The planned size is measured and reported
        against its target.
      - placed-cell count in the runs table
-     - open
+     - counted at placement (place-2)
    * - R9
      - The quantizer read the child registers one cycle after the merge, when they
        already held the next parent's children.
      - minor
      - The four child boxes travel with the parent box into the quantizer.
      - test=workload, test=random,case=random1, test=random,case=random2
-     - open
+     - bench passes on RTL
    * - R10
      - A node waiting in the staging buffer had no address, and its output index
        could not be rebuilt.
@@ -105,7 +106,7 @@ to the architecture is reviewed the same way and added here.
      - Keep the output index in node bits 333:320 of the staged word, which never
        reach L1.
      - test=backpressure (all staging entries filled)
-     - open
+     - bench passes on RTL
    * - R11
      - A core sized from the netlist before scan replacement reaches 53% to 54% once
        the scan flops are in.
@@ -113,7 +114,7 @@ to the architecture is reviewed the same way and added here.
      - Starting utilization counts the cells after scan replacement, with taps, plus
        the macros, before repair and clock tree.
      - the floorplan check in CI
-     - open
+     - floorplan check passes at placement
    * - R12
      - Sign-off adds 3.5 mW to each macro on top of its Liberty clock power, about
        twice the stated figure.
@@ -121,7 +122,7 @@ to the architecture is reviewed the same way and added here.
      - No change. The error is on the safe side for IR drop, and the specification
        states it.
      - the sign-off ir check
-     - open
+     - open: no IR run yet
    * - R13
      - With ``node_ready`` low the output register's clock gate stays closed, so a
        core reset alone left ``node_valid`` and the aborted pass's node in place for
@@ -129,7 +130,7 @@ to the architecture is reviewed the same way and added here.
      - serious
      - OR the domain's reset into every clock-gate enable.
      - test=core_reset (reset while ``node_ready`` is low)
-     - open
+     - bench passes on RTL
    * - R14
      - Exponents need 279 values, more than an 8-bit field holds, and a zero extent
        has no smallest exponent.
@@ -138,7 +139,7 @@ to the architecture is reviewed the same way and added here.
        the lowest exponent.
      - test=numeric (extents of zero, one denormal step and near twice the FP32
        maximum)
-     - open
+     - bench passes on RTL
    * - S1
      - A descriptor of the next pass could enter the queue before that pass started,
        and the level barrier then let its first parent read the previous pass's
@@ -147,7 +148,7 @@ to the architecture is reviewed the same way and added here.
      - Accept descriptors only after an accepted start, and hold ``sched_ready`` low
        once PARENT_COUNT have been accepted, counted at the port handshake.
      - test=protocol
-     - open
+     - bench passes on RTL
    * - S2
      - The raw reset pins forced ``node_valid``, ``tri_ready``, ``sched_ready`` and
        ``reg_ack`` low asynchronously, so a neighbour on a running clock could see
@@ -158,7 +159,7 @@ to the architecture is reviewed the same way and added here.
        outputs are timed as ordinary outputs.
      - test=core_reset, test=reg_reset, sign-off timing at SS and FF after the clock
        tree
-     - open
+     - bench passes on RTL; timed paths at placement
    * - S3
      - A core reset shorter than a ``reg_clk`` period just after a start is missed by
        the register side. With ``reg_clk`` edges at 0, 4, 8 and 12 ns, a start
@@ -170,4 +171,4 @@ to the architecture is reviewed the same way and added here.
        register side withdraws its requests on the notice, and the core accepts no
        start until it has seen them low.
      - test=core_reset (short core reset just after a start)
-     - open
+     - bench passes on RTL

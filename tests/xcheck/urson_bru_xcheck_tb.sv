@@ -105,15 +105,6 @@ module urson_bru_xcheck_tb;
   always @(posedge clk) core_edges++;
   always @(posedge reg_clk) reg_edges++;
 
-  // Report an unknown output
-  task automatic unknown(input string name, input logic [511:0] value, input int width);
-    unknowns++;
-    if (unknowns <= REPORT_LIMIT) begin
-      $display("xcheck: unknown %s at %0.3f ns: %0d of %0d bits X or Z", name, $realtime,
-               count_unknown(value, width), width);
-    end
-  endtask
-
   function automatic int count_unknown(input logic [511:0] value, input int width);
     int total = 0;
     for (int bit_index = 0; bit_index < width; bit_index++) begin
@@ -124,17 +115,29 @@ module urson_bru_xcheck_tb;
     return total;
   endfunction
 
+  // Report an output with unknown bits
+  task automatic check_output(input string name, input logic [511:0] value, input int width);
+    int bits;
+    bits = count_unknown(value, width);
+    if (bits > 0) begin
+      unknowns++;
+      if (unknowns <= REPORT_LIMIT) begin
+        $display("xcheck: unknown %s at %0.3f ns: %0d of %0d bits X or Z", name, $realtime, bits, width);
+      end
+    end
+  endtask
+
   // Check core outputs in mid-cycle once the core reset has acted
   always @(negedge clk) begin
     if (core_edges >= CHECK_FROM_EDGE) begin
       core_checks++;
-      if ($isunknown(tri_ready)) unknown("tri_ready", 512'(tri_ready), 1);
-      if ($isunknown(sched_ready)) unknown("sched_ready", 512'(sched_ready), 1);
-      if ($isunknown(node_valid)) unknown("node_valid", 512'(node_valid), 1);
-      if ($isunknown(node_addr)) unknown("node_addr", 512'(node_addr), 32);
-      if ($isunknown(node_byte_en)) unknown("node_byte_en", 512'(node_byte_en), 64);
-      if ($isunknown(node_data)) unknown("node_data", node_data, 512);
-      if ($isunknown(scan_out)) unknown("scan_out", 512'(scan_out), 8);
+      check_output("tri_ready", 512'(tri_ready), 1);
+      check_output("sched_ready", 512'(sched_ready), 1);
+      check_output("node_valid", 512'(node_valid), 1);
+      check_output("node_addr", 512'(node_addr), 32);
+      check_output("node_byte_en", 512'(node_byte_en), 64);
+      check_output("node_data", node_data, 512);
+      check_output("scan_out", 512'(scan_out), 8);
     end
   end
 
@@ -142,9 +145,9 @@ module urson_bru_xcheck_tb;
   always @(negedge reg_clk) begin
     if (reg_edges >= CHECK_FROM_EDGE) begin
       reg_checks++;
-      if ($isunknown(reg_ack)) unknown("reg_ack", 512'(reg_ack), 1);
-      if ($isunknown(reg_rdata)) unknown("reg_rdata", 512'(reg_rdata), 32);
-      if ($isunknown(scan_out)) unknown("scan_out", 512'(scan_out), 8);
+      check_output("reg_ack", 512'(reg_ack), 1);
+      check_output("reg_rdata", 512'(reg_rdata), 32);
+      check_output("scan_out", 512'(scan_out), 8);
     end
   end
 

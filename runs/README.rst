@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow or of a part of it. Setup slack is at SS with ideal
+clocks before the clock tree, 5% derate and 30 ps uncertainty. Hold is the pre-tree
+figure at SS and is not a sign-off figure. Cells are standard cells without taps.
+Records of the runs that decided something are listed below the table.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records:
+
+- ``banks.rst``: the bank count from the first synthesis.
+- ``place-1.rst``: the first placement, and the ``node_ready`` paths that it showed.
+- ``place-2.rst``: placement after the packer's skid register.

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Layout report"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import threading
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts/layout_report.tcl"
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+THREADS = 4
+
+# Vt limits of the specification, in percent of standard cells
+SLVT_MAX_PCT = 32.0
+RVT_MIN_PCT = 30.0
+CLOCKS = ["clk", "reg_clk"]
+
+PATTERNS = {
+    "read": re.compile(r"^read (\S+) at (\w+)$"),
+    "self_test": re.compile(r"^self-test moved (\d+) cells to SLVT$"),
+    "cells": re.compile(r"^cells standard (\d+) flops (\d+) clock_gates (\d+) buffers (\d+) taps (\d+) "
+                        r"fill (\d+) macros (\d+) unplaced (\d+)$"),
+    "vt": re.compile(r"^vt RVT (\d+) LVT (\d+) SLVT (\d+) other (\d+)$"),
+    "leakage": re.compile(r"^leakage_uw total ([\d.eE+-]+) sequential ([\d.eE+-]+) combinational ([\d.eE+-]+) "
+                          r"clock ([\d.eE+-]+) macro ([\d.eE+-]+) unlinked (\d+) ?(.*)$"),
+    "tree": re.compile(r"^tree buffered_clock_pins (\d+) flops (\d+)$"),
+    "clock": re.compile(r"^clock (\S+) registers (\d+) insertion_ps ([\d.-]+) ([\d.-]+) ([\d.-]+) "
+                        r"skew_ps ([\d.-]+)$"),
+    "clock_error": re.compile(r"^clock_error (.+)$"),
+    "done": re.compile(r"^done$"),
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def run_openroad(database, corner, work, timeout, sdc=None, self_test=None):
+    environment = dict(os.environ, LAYOUT_ODB=str(database), LAYOUT_CORNER=corner, FLOW_HOME=FLOW_HOME)
+    if sdc is not None:
+        environment["LAYOUT_SDC"] = str(sdc)
+    if self_test is not None:
+        environment["LAYOUT_SELF_TEST"] = self_test
+    work.mkdir(parents=True, exist_ok=True)
+    log_path = work / f"{corner.lower()}.log"
+    command = ["openroad", "-no_splash", "-no_init", "-threads", str(THREADS), "-exit", str(SCRIPT)]
+    print(f"layout_report: openroad at {corner}, log {log_path}", flush=True)
+
+    # Show the report lines as they come
+    process = subprocess.Popen(command, cwd=work, env=environment, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    timer = threading.Timer(timeout, process.kill)
+    timer.start()
+    results = {}
+    errors = []
+    with open(log_path, "w") as log:
+        for line in process.stdout:
+            log.write(line)
+            line = line.rstrip("\n")
+            if line.startswith("[ERROR") or line.startswith("Error:"):
+                errors.append(line)
+            if not line.startswith("layout_report: "):
+                continue
+            body = line[len("layout_report: "):]
+            for key, pattern in PATTERNS.items():
+                match = pattern.match(body)
+                if match:
+                    results.setdefault(key, []).append(match.groups())
+                    break
+            else:
+                errors.append(f"unparsed line: {line}")
+            print(f"  {body}", flush=True)
+    process.wait()
+    timed_out = not timer.is_alive()
+    timer.cancel()
+    if timed_out:
+        raise CheckError(f"openroad timed out after {timeout} s")
+    for error in errors[:5]:
+        print(f"  {error}")
+    if process.returncode != 0 or errors:
+        raise CheckError(f"openroad at {corner} failed (exit {process.returncode}), see {log_path}")
+    if "done" not in results:
+        raise CheckError(f"openroad at {corner} ended before its last section, see {log_path}")
+    return results
+
+
+def judge(typical, slow):
+    # Each section gives its figures and any failure
+    failures = []
+    figures = {}
+
+    cells = [int(value) for value in single(typical, "cells")]
+    standard, flops, gates, buffers, taps, fill, macros, unplaced = cells
+    print(f"  cells: {standard} standard cells placed ({flops} flops, {gates} clock gates, {buffers} buffers "
+          f"and inverters), {taps} taps, {fill} fill and decap, {macros} macros")
+    figures["cells"] = standard
+    if unplaced:
+        failures.append(f"{unplaced} instances are not placed")
+    if standard == 0:
+        failures.append("no standard cells")
+
+    rvt, lvt, slvt, other = [int(value) for value in single(typical, "vt")]
+    if other or standard == 0:
+        failures.append(f"Vt mix cannot be computed: {other} cells of no known flavour")
+    else:
+        shares = {name: 100.0 * count / standard for name, count in (("RVT", rvt), ("LVT", lvt), ("SLVT", slvt))}
+        figures.update(shares)
+        verdict_slvt = "ok" if shares["SLVT"] <= SLVT_MAX_PCT else "over the limit"
+        verdict_rvt = "ok" if shares["RVT"] >= RVT_MIN_PCT else "under the limit"
+        print(f"  Vt mix: SLVT {shares['SLVT']:.1f}% (at most {SLVT_MAX_PCT:g}%, {verdict_slvt}), "
+              f"RVT {shares['RVT']:.1f}% (at least {RVT_MIN_PCT:g}%, {verdict_rvt}), LVT {shares['LVT']:.1f}%")
+        if shares["SLVT"] > SLVT_MAX_PCT:
+            failures.append(f"SLVT share {shares['SLVT']:.1f}% is over {SLVT_MAX_PCT:g}%")
+        if shares["RVT"] < RVT_MIN_PCT:
+            failures.append(f"RVT share {shares['RVT']:.1f}% is under {RVT_MIN_PCT:g}%")
+
+    leakage = single(typical, "leakage")
+    total, sequential, combinational, clock, macro = [float(value) for value in leakage[:5]]
+    unlinked = int(leakage[5])
+    cell_leakage = sequential + combinational + clock
+    figures["leakage_uw"] = cell_leakage
+    print(f"  TT leakage: {cell_leakage:.2f} uW in standard cells, {macro:.1f} uW in macros, {total:.1f} uW in all")
+    if unlinked:
+        failures.append(f"leakage cannot be computed: {unlinked} masters have no Liberty ({leakage[6]})")
+
+    buffered, flop_count = [int(value) for value in single(typical, "tree")]
+    if slow is None:
+        print(f"  clock: no clock tree ({buffered} of {flop_count} flop clock pins behind a buffer), not reported")
+        return failures, figures
+    for message in slow.get("clock_error", []):
+        failures.append(f"clock: {message[0]}")
+    measured = {values[0]: values for values in slow.get("clock", [])}
+    for clock in CLOCKS:
+        if clock not in measured:
+            failures.append(f"clock: no port registers found on {clock}")
+            continue
+        name, registers, low, mean, high, skew = measured[clock]
+        print(f"  clock {clock}: {registers} port registers, insertion delay {low} to {high} ps "
+              f"(mean {mean}), skew {skew} ps at SS")
+        figures[f"skew_{clock}_ps"] = float(skew)
+    return failures, figures
+
+
+def single(results, key):
+    values = results.get(key, [])
+    if len(values) != 1:
+        raise CheckError(f"the report has {len(values)} '{key}' sections, not one")
+    return values[0]
+
+
+def report(database, sdc, work, timeout, self_test=None):
+    typical = run_openroad(database, "TT", work, timeout, self_test=self_test)
+    slow = None
+    buffered, flop_count = [int(value) for value in single(typical, "tree")]
+    if flop_count and buffered * 2 >= flop_count:
+        slow = run_openroad(database, "SS", work, timeout, sdc=sdc)
+    return judge(typical, slow)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("database", help="placed or routed database (.odb)")
+    parser.add_argument("--sdc", default="constraints/urson_bru_func.sdc", help="constraints for the clock section")
+    parser.add_argument("--self-test", action="store_true",
+                        help="report with every cell moved to SLVT, then without the RVT Liberty; both must fail")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
+    parser.add_argument("--work", default="build/checks/layout_report", help="output folder")
+    options = parser.parse_args()
+    database = Path(options.database).resolve()
+    sdc = (ROOT / options.sdc).resolve()
+    work = ROOT / options.work
+
+    try:
+        if shutil.which("openroad") is None:
+            raise CheckError("openroad is not on PATH")
+        if not database.is_file():
+            raise CheckError(f"database {database} not found")
+        if not sdc.is_file():
+            raise CheckError(f"constraints {sdc} not found")
+        if options.self_test:
+            missed = 0
+            for case in ("all_slvt", "no_rvt_liberty"):
+                print(f"layout_report: self-test, {case}")
+                try:
+                    failures, _ = report(database, sdc, work / "self_test" / case, options.timeout, case)
+                except CheckError as error:
+                    failures = [str(error)]
+                for failure in failures:
+                    print(f"  failure: {failure}")
+                if failures:
+                    print("layout_report: self-test case failed as expected")
+                else:
+                    print("layout_report: self-test case passed, but it must fail")
+                    missed += 1
+            if missed:
+                print(f"LAYOUT REPORT SELF-TEST FAIL: {missed} of 2 bad inputs passed")
+                return 1
+            print("LAYOUT REPORT SELF-TEST PASS: 2 of 2 bad inputs failed")
+            return 0
+        failures, figures = report(database, sdc, work / "design", options.timeout)
+    except CheckError as error:
+        print(f"LAYOUT REPORT FAIL: {error}")
+        return 1
+
+    for failure in failures:
+        print(f"  failure: {failure}")
+    summary = (f"SLVT {figures.get('SLVT', float('nan')):.1f}%, RVT {figures.get('RVT', float('nan')):.1f}%, "
+               f"TT cell leakage {figures.get('leakage_uw', float('nan')):.2f} uW, {figures.get('cells', 0)} cells")
+    for clock in CLOCKS:
+        if f"skew_{clock}_ps" in figures:
+            summary += f", {clock} port skew {figures[f'skew_{clock}_ps']:.1f} ps"
+    print(f"LAYOUT REPORT {'FAIL' if failures else 'PASS'}: {summary}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,201 @@
+# Layout report
+
+set database $::env(LAYOUT_ODB)
+set corner $::env(LAYOUT_CORNER)
+set self_test [expr {[info exists ::env(LAYOUT_SELF_TEST)] ? $::env(LAYOUT_SELF_TEST) : ""}]
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Read the Liberty of all three flavours and of the SRAM
+suppress_message STA 1212
+set flavours {RVT LVT SLVT}
+if {$self_test eq "no_rvt_liberty"} {
+  set flavours {LVT SLVT}
+}
+foreach flavour $flavours {
+  set files [glob -nocomplain $library_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*]
+  foreach file [lsort $files] {
+    if {![string match *FAKE* $file]} {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $library_dir/fakeram7_64x256.lib
+read_db $database
+puts "layout_report: read $database at $corner"
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Move every cell to SLVT, in memory only, so the Vt limits must fail
+if {$self_test eq "all_slvt"} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $name] && [regexp {^(.+_ASAP7_75t_)(R|L)$} $name -> stem]} {
+      set twin [$db findMaster ${stem}SL]
+      if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr swapped
+      }
+    }
+  }
+  puts "layout_report: self-test moved $swapped cells to SLVT"
+}
+
+# Count cells by kind and flavour
+set counts [dict create standard 0 flops 0 clock_gates 0 buffers 0 taps 0 fill 0 macros 0 unplaced 0]
+set flavour_counts [dict create R 0 L 0 SL 0 other 0]
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    dict incr counts unplaced
+  }
+  if {[$master isBlock]} {
+    dict incr counts macros
+    dict set masters $name 1
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
+    dict incr counts taps
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} {
+    dict incr counts fill
+    continue
+  }
+  dict incr counts standard
+  dict set masters $name 1
+  if {[regexp {^(SDF|DFF)} $name]} {
+    dict incr counts flops
+  } elseif {[string match ICG* $name]} {
+    dict incr counts clock_gates
+  } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+    dict incr counts buffers
+  }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+    dict incr flavour_counts $flavour
+  } else {
+    dict incr flavour_counts other
+  }
+}
+puts "layout_report: cells [join $counts]"
+puts "layout_report: vt RVT [dict get $flavour_counts R] LVT [dict get $flavour_counts L]\
+  SLVT [dict get $flavour_counts SL] other [dict get $flavour_counts other]"
+
+# Leakage, once every master in use has its Liberty
+set unlinked {}
+foreach name [dict keys $masters] {
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    lappend unlinked $name
+  }
+}
+set power [sta::design_power [sta::cmd_scene]]
+set microwatts 1e6
+puts [format "layout_report: leakage_uw total %.3f sequential %.3f combinational %.3f clock %.3f macro %.3f unlinked %d %s" \
+  [expr {[lindex $power 2] * $microwatts}] [expr {[lindex $power 6] * $microwatts}] \
+  [expr {[lindex $power 10] * $microwatts}] [expr {[lindex $power 14] * $microwatts}] \
+  [expr {[lindex $power 18] * $microwatts}] [llength $unlinked] [lrange $unlinked 0 4]]
+
+# Find a built clock tree by the drivers of the flop clock pins
+set flops {}
+set buffered 0
+set buffered_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend flops $inst
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set net_name [$net getName]
+  if {![dict exists $buffered_nets $net_name]} {
+    set driver_is_buffer 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        set driver_is_buffer 1
+      }
+    }
+    dict set buffered_nets $net_name $driver_is_buffer
+  }
+  incr buffered [dict get $buffered_nets $net_name]
+}
+puts "layout_report: tree buffered_clock_pins $buffered flops [llength $flops]"
+if {$buffered * 2 < [llength $flops] || ![info exists ::env(LAYOUT_SDC)]} {
+  puts "layout_report: done"
+  exit
+}
+
+# Time the built tree with the functional constraints
+read_sdc $::env(LAYOUT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Walk from the data ports through logic to the registers
+set port_pattern {^(tri_|sched_|node_|reg_)}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp $port_pattern $name] || [string match *rst_n $name] || $name in $clock_ports} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        dict set port_registers [$inst getName] 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach next [$inst getITerms] {
+          if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend pending [$next getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+# Clock arrival at each port register, late, with the constraints' derates
+set arrivals [dict create]
+foreach name [dict keys $port_registers] {
+  set pin [sta::find_pin $name/CLK]
+  set clocks [get_property $pin clocks]
+  if {$pin eq "NULL" || [llength $clocks] != 1} {
+    puts "layout_report: clock_error $name/CLK has [llength $clocks] clocks"
+    continue
+  }
+  dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+}
+foreach clock [lsort [dict keys $arrivals]] {
+  set values [lsort -real [dict get $arrivals $clock]]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  puts [format "layout_report: clock %s registers %d insertion_ps %.1f %.1f %.1f skew_ps %.1f" $clock \
+    [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end] \
+    [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+puts "layout_report: done"
