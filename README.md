@@ -36,7 +36,8 @@ Targets against measured results. Figures come from the runs named (see
 | Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction present | place-2, `scripts/check_floorplan.py` |
 | Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | bench `test=workload`, `f77ed7a` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 9.8% SLVT, 89.4% RVT after synthesis (before repair and recovery) | place-2 synthesis |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 5.6% SLVT, 87.3% RVT at placement, before the tree and recovery | place-2, `scripts/layout_report.py` |
+| TT leakage | reported before and after recovery | 1,328.7 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-2, `scripts/layout_report.py` |
 | Static IR drop | 3% per rail | not run | open |
 | Hold at FF | met | not run | open |
 | Bench, mutants | bench passes, mutant bars met | 11 of 11 runs pass; mutants 29 of 30 caught (all modules), 20 of 20 (control) | `signoff --only lock,design,bench,mutants`, `f77ed7a` |
