@@ -28,7 +28,7 @@ bench:
 	bash scripts/run_bench.sh
 
 test: model-test bench
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
 

@@ -40,6 +40,8 @@ Targets against measured results. Figures come from the runs named (see
 | TT leakage | reported before and after recovery | 1,328.7 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-2, `scripts/layout_report.py` |
 | Static IR drop | 3% per rail | not run | open |
 | Hold at FF | met | not run | open |
+| Coverage | 90% of lines and branches | 100% of lines (628), 99.2% of branches (238 of 240; the two arms not reached select the second set of child registers, which only BANKS = 4 has) | `signoff --only coverage`, `6714388` |
+| Gate simulation | every run on the synthesized and final netlists | synthesized: 11 of 11 runs from three random starts and all ones; final netlist not built | `signoff --only gatesim`, `6714388` |
 | Bench, mutants | bench passes, mutant bars met | 11 of 11 runs pass; mutants 29 of 30 caught (all modules), 20 of 20 (control) | `signoff --only lock,design,bench,mutants`, `f77ed7a` |
 
 ## Using the repository
@@ -51,7 +53,7 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make test` | the function part of `make ci` alone |
 | `make report-place` | synthesis, floorplan, scan replacement and global placement, then the placement report and checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -78,7 +80,7 @@ committed files; flow stages restart where the content of their inputs changed.
   routing, GDS and the full sign-off run.
 - The project's own scripts for scan shift, four-state reset simulation and Vt mix.
 - Leakage recovery to the Vt mix, and TT leakage before and after.
-- Coverage in CI, RTL freeze, and the hand-off views (`make views` is not written).
+- RTL freeze, and the hand-off views (`make views` is not written).
 - One mutant of the sign-off draw survives: a box-bank read-register clock gate stuck
   enabled. It reloads a macro output that has not changed, so no test at the ports can
   see it, and the sign-off's proof does not settle it because a RAM lies in its cone.
