@@ -140,9 +140,12 @@ module bru_packer (
     end
   end
 
+  // Gate both registers on internal state alone
+  // A gate enable is due well before the clock edge at the gate, which is early in the
+  // tree, so node_ready only selects between load and hold at the output register.
   bru_clock_gate skid_gate (
     .clk        (clk),
-    .enable     (skid_load | rst),
+    .enable     (load_output | rst),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );
@@ -153,7 +156,7 @@ module bru_packer (
 
   bru_clock_gate output_gate (
     .clk        (clk),
-    .enable     (output_load | rst),
+    .enable     (load_output | skid_valid | rst),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
@@ -162,7 +165,7 @@ module bru_packer (
     if (rst) begin
       out_node <= '0;
       node_addr <= '0;
-    end else begin
+    end else if (output_open) begin
       out_node <= {output_source[319:128], output_source[126:0]};
       node_addr <= cfg_node_base + {12'd0, output_source[333:320], 6'd0};
     end
