@@ -258,9 +258,10 @@ Staging credit
    ``node_ready`` reaches only those two. While ``node_ready`` is low, the skid register
    fills next and later nodes go into the staging buffer of 64 entries. A parent is in
    flight from the loading of its descriptor until its node reaches the output stage
-   or the buffer. A descriptor is loaded only when the parents in flight plus the
-   staged nodes are fewer than 64, and only when the buffer is empty or the output was
-   stalled in the previous cycle (``node_valid`` high, ``node_ready`` low). Nodes
+   or the buffer. The credit is a register: a descriptor is loaded only when, in the
+   previous cycle, the parents in flight plus the staged nodes were fewer than 63 and
+   the buffer was empty or the output stalled (``node_valid`` high, ``node_ready``
+   low). At most one descriptor is loaded a cycle, so the sum never exceeds 64. Nodes
    therefore fill the buffer during a stall, and the sequencer pauses while it drains.
 
 Pass done

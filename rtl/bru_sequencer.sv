@@ -99,8 +99,19 @@ module bru_sequencer (
   end
 
   // Offer the head while the staging buffer has room and is not draining
+  // Register the credit from the previous cycle's counts
+  // At most one descriptor is taken a cycle, so a sum below 63 a cycle ago keeps the
+  // sum at 64 or below now.
   assign occupancy = {1'b0, inflight} + {1'b0, staging_count};
-  assign credit = (occupancy < 8'(STAGING_DEPTH)) & ((staging_count == 7'd0) | output_stalled);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= (occupancy < 8'(STAGING_DEPTH - 1)) & ((staging_count == 7'd0) | output_stalled);
+    end
+  end
+
   assign desc_valid = (queue_count != 2'd0) & credit;
   assign desc = read_pointer ? queue_entry[1] : queue_entry[0];
 
