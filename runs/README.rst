@@ -15,3 +15,4 @@ Records:
 - ``banks.rst``: the bank count from the first synthesis.
 - ``place-1.rst``: the first placement, and the ``node_ready`` paths that it showed.
 - ``place-2.rst``: placement after the packer's skid register.
+- ``place-3.rst``: placements 3 and 4, clock-gate enables and the staging credit.

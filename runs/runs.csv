@@ -1,5 +1,7 @@
-run,RTL commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC,cells,core (um),utilization
-synth-banks8,d70fd32,synthesis,,,,,,"62,513",,
-synth-banks4,d70fd32,synthesis,,,,,,"71,840",,
-place-1,d70fd32,global placement,-103.0,-982.8,-6.4,,,"63,921",250.5 x 200.3,52.29%
-place-2,da5fa5f,global placement,+6.1,0.0,-6.3,,,"65,524",251.8 x 201.4,52.23%
+run,RTL commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC,cells,cell area (um2),core (um),utilization
+synth-banks8,d70fd32,synthesis,,,,,,"62,513",,,
+synth-banks4,d70fd32,synthesis,,,,,,"71,840",,,
+place-1,d70fd32,global placement,-103.0,-982.8,-6.4,,,"63,921","10,527.1",250.5 x 200.3,52.29%
+place-2,da5fa5f,global placement,+6.1,0.0,-6.3,,,"65,524","10,725.8",251.8 x 201.4,52.23%
+place-3,0d6bfbd,global placement,-43.1,-50.9,-6.7,,,"66,064","10,796.7",251.8 x 201.4,52.37%
+place-4,cf8a451,global placement,+21.3,0.0,-6.2,,,"65,141","10,700.0",251.8 x 201.4,52.17%

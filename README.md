@@ -10,7 +10,7 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Placement](doc/placement.png)
 
-Placement of run place-2 (RTL commit `da5fa5f`): box banks along the north and south
+Placement of run place-4 (RTL commit `cf8a451`): box banks along the north and south
 edges, staging macros at the east end, the north-east keep-out outlined. Colours mark
 the units whose cells kept their names (leaf bounds orange-yellow, sequencer and
 arbiter blue, box-store registers green, crossbar yellow, merge pink, quantizer orange,
@@ -28,16 +28,16 @@ Targets against measured results. Figures come from the runs named (see
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0625 GHz at SS | setup WNS +6.1 ps, TNS 0 at global placement, ideal clocks | place-2, `da5fa5f` |
+| Core clock | 1.0625 GHz at SS | setup WNS +21.3 ps, TNS 0 at global placement, ideal clocks | place-4, `cf8a451` |
 | Timing after the clock tree, both corners | met, with 5% OCV | not run | open |
-| Placed cells | about 48,000 | 65,524 standard cells and 6,887 taps (ceiling 96,000) | place-2, `da5fa5f` |
+| Placed cells | about 48,000 | 65,141 standard cells and 6,887 taps (ceiling 96,000) | place-4, `cf8a451` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
-| Outline | 1.25:1 at 52% starting utilization | 251.8 x 201.4 um, 52.08% | place-2, `da5fa5f` |
-| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction present | place-2, `scripts/check_floorplan.py` |
+| Outline | 1.25:1 at 52% starting utilization | 251.8 x 201.4 um (core), 52.15% at the floorplan | place-4, `cf8a451` |
+| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction present | place-4, `scripts/check_floorplan.py` |
 | Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | bench `test=workload`, `f77ed7a` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 5.6% SLVT, 87.3% RVT at placement, before the tree and recovery | place-2, `scripts/layout_report.py` |
-| TT leakage | reported before and after recovery | 1,328.7 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-2, `scripts/layout_report.py` |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 4.8% SLVT, 88.1% RVT at placement, before the tree and recovery | place-4, `scripts/layout_report.py` |
+| TT leakage | reported before and after recovery | 1,324.4 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-4, `scripts/layout_report.py` |
 | Static IR drop | 3% per rail | not run | open |
 | Hold at FF | met | not run | open |
 | Coverage | 90% of lines and branches | 100% of lines (628), 99.2% of branches (238 of 240; the two arms not reached select the second set of child registers, which only BANKS = 4 has) | `signoff --only coverage`, `6714388` |
