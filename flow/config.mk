@@ -52,7 +52,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(URSON_SCRIPTS)/global_place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Scan chains are stitched on the placed cells, before placement repair
+export PRE_RESIZE_TCL = $(URSON_SCRIPTS)/scan_stitch.tcl
+
 # Clock tree
+# The SRAM clock pins leave the clock net before the tree is built and join
+# the register tree after it, ahead of their bank-side registers.
+export PRE_CTS_TCL = $(URSON_SCRIPTS)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(URSON_SCRIPTS)/clock_tree_post.tcl
+
 # Port budgets follow the tree, so the stock repair after the tree is skipped:
 # the SDC must be read again once the tree is built, before timing repair.
 # SDC_FILE is unset by then, so its path also goes under a name of our own.

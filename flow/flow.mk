@@ -1,4 +1,4 @@
-# Urson-BRU flow through global placement
+# Urson-BRU flow
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -21,7 +21,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_RO
 FLOW_STAMPS = python3 $(FLOW_DIR)/scripts/stage_stamps.py --root $(FLOW_ROOT) --config $(FLOW_CONFIG) \
   --rtl $(FLOW_RTL) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
 
-.PHONY: synth floorplan place report-place floorplan-check-test
+.PHONY: synth floorplan place report-place floorplan-check-test cts route finish
 
 synth:
 	$(FLOW_STAMPS) prepare
@@ -52,3 +52,22 @@ report-place: place
 floorplan-check-test: place
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/$(FLOW_CONFIG) \
 	  --self-test $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
+
+# Scan chains are stitched at the start of placement repair, and the clock
+# tree step repairs timing once the constraints are read on the built tree
+cts: place
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) cts
+	$(FLOW_STAMPS) record
+
+route: cts
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) route
+	$(FLOW_STAMPS) record
+
+# Fill, final database, netlist, DEF and GDS, then timing at both corners
+finish: route
+	$(FLOW_STAMPS) prepare
+	$(FLOW_ORFS) finish
+	$(FLOW_STAMPS) record
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners

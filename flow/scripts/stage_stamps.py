@@ -22,6 +22,15 @@ STAGES = [
     ("pdn", ["flow/scripts/pdn.tcl"], ["2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"]),
     ("place", ["flow/scripts/global_place.tcl"],
      ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb"]),
+    ("scan", ["flow/scripts/scan_stitch.tcl"], ["3_4_place_resized.odb", "scan_chains.txt"]),
+    ("detail_place", [], ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
+    ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl"],
+     ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"]),
+    ("global_route", [], ["5_1_grt.odb", "5_1_grt.sdc"]),
+    ("route", [], ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"]),
+    ("finish", ["flow/scripts/layer_rc.tcl"],
+     ["6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "6_final.odb", "6_final.def", "6_final.v",
+      "6_final.spef", "6_final.gds"]),
 ]
 
 

@@ -18,10 +18,10 @@ packer purple); light grey is logic that flat synthesis left unnamed.
 
 ## Status
 
-The RTL, the testbench and the flow through global placement are in place. The design
-is **not signed off**: the clock tree, routing, GDS and the full sign-off run are not
-done yet, so every layout, timing-after-tree, power, IR, DRC and LVS check is open.
-The RTL is not frozen.
+The RTL, the testbench and the flow to GDS are in place, and one full sign-off run has
+been made (run route-1). The design is **not signed off**: that run gave SIGNOFF FAIL,
+and its layout is older than the current RTL. Each miss stands with its figure in
+[signoff/pending](signoff/pending). The RTL is not frozen.
 
 Targets against measured results. Figures come from the runs named (see
 [runs/README.rst](runs/README.rst)); the bench figures come from commit `f77ed7a`.
@@ -29,7 +29,7 @@ Targets against measured results. Figures come from the runs named (see
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.0625 GHz at SS | setup WNS +21.3 ps, TNS 0 at global placement, ideal clocks | place-4, `cf8a451` |
-| Timing after the clock tree, both corners | met, with 5% OCV | not run | open |
+| Timing after routing, both corners | met, with 5% OCV | setup -86.8 ps at SS on 3 endpoints (a path the current RTL no longer has), +155 ps at FF; hold +0.8 ps at FF | route-1 sign-off, layout of `da5fa5f` |
 | Placed cells | about 48,000 | 65,141 standard cells and 6,887 taps (ceiling 96,000) | place-4, `cf8a451` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
 | Outline | 1.25:1 at 52% starting utilization | 251.8 x 201.4 um (core), 52.15% at the floorplan | place-4, `cf8a451` |
@@ -38,10 +38,13 @@ Targets against measured results. Figures come from the runs named (see
 | Loop length D | at most 8 | 8 | bench `test=workload` |
 | Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 4.8% SLVT, 88.1% RVT at placement, before the tree and recovery | place-4, `scripts/layout_report.py` |
 | TT leakage | reported before and after recovery | 1,324.4 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-4, `scripts/layout_report.py` |
-| Static IR drop | 3% per rail | not run | open |
-| Hold at FF | met | not run | open |
+| Static IR drop | 3% per rail | 1.16% (8.2 mV) at 78.6 mW, macros at 3.5 mW each on top of their Liberty power | route-1 sign-off `ir` |
+| Port-register skew | 5% of the period or 30 ps | 60.8 ps against 47.1 ps | route-1 sign-off `clocks`, open |
+| Clock-pin slew at TT | 60 ps | 108.2 ps on 32 pins | route-1 sign-off `clocks`, open |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-1 sign-off |
+| Scan | eight chains, every flop | 8 chains of 2,422 to 2,423 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-1, `scripts/scan_shift.py` |
 | Coverage | 90% of lines and branches | 100% of lines (628), 99.2% of branches (238 of 240; the two arms not reached select the second set of child registers, which only BANKS = 4 has) | `signoff --only coverage`, `6714388` |
-| Gate simulation | every run on the synthesized and final netlists | synthesized: 11 of 11 runs from three random starts and all ones; final netlist not built | `signoff --only gatesim`, `6714388` |
+| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-1 sign-off `gatesim` (22 items) |
 | Bench, mutants | bench passes, mutant bars met | 11 of 11 runs pass; mutants 29 of 30 caught (all modules), 20 of 20 (control) | `signoff --only lock,design,bench,mutants`, `f77ed7a` |
 
 ## Using the repository
@@ -56,6 +59,8 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 | `make ci` | the test command: model tests, bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make test` | the function part of `make ci` alone |
 | `make report-place` | synthesis, floorplan, scan replacement and global placement, then the placement report and checks |
+| `make signoff` | every stage to GDS, then `signoff run` with every check (hours; outside CI) |
+| `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix and TT leakage |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed. A fresh checkout rebuilds from the
@@ -76,11 +81,14 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- Clock tree with the macro clock offset (review R1), scan stitching into eight chains,
-  routing, GDS and the full sign-off run.
-- The project's own scripts for scan shift, four-state reset simulation and Vt mix.
-- Leakage recovery to the Vt mix, and TT leakage before and after.
+- Rebuild the layout on the current RTL (placement 4 met setup at global route with no
+  overflow), then the clock tree's port-register skew and clock-pin slew, and the slew
+  of 19 scan inputs. The sign-off's `record` needs a `--record` run on that layout.
+- Leakage recovery to the Vt mix, and TT leakage after recovery.
 - RTL freeze, and the hand-off views (`make views` is not written).
+- `make signoff` has not yet run from a clean checkout; the route-1 stages were run one
+  by one with the same hooks.
+- The placed count (65,141 cells) is above the planned 48,000.
 - One mutant of the sign-off draw survives: a box-bank read-register clock gate stuck
   enabled. It reloads a macro output that has not changed, so no test at the ports can
   see it, and the sign-off's proof does not settle it because a RAM lies in its cone.
