@@ -41,11 +41,18 @@ early: report-place
 ci: test report-place early
 
 # Every result from a clean checkout to GDS, then sign-off
+# Every check runs, and the target fails at the end if any of them failed
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --routed $(FLOW_RESULTS)/6_final.odb flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # Project checks beside sign-off, each followed by its bad inputs
-SCAN_NETLIST ?= build/flow_route/results/asap7/urson_bru/base/6_final.v
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 LAYOUT_ODB ?= $(PLACED_ODB)
 
 .PHONY: xcheck scan-shift layout-report

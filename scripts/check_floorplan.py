@@ -221,14 +221,19 @@ def check_macros(block):
     return problems
 
 
-def run_checks(block, settings):
+def run_checks(block, settings, routed=False):
     problems = []
-    for title, check in [("settings", lambda: check_settings(settings)),
-                         ("utilization", lambda: check_utilization(block)),
-                         ("outline", lambda: check_outline(block)),
-                         ("keep-out", lambda: check_keepout(block)),
-                         ("pins", lambda: check_pins(block)),
-                         ("macros", lambda: check_macros(block))]:
+    checks = [("settings", lambda: check_settings(settings)),
+              ("utilization", lambda: check_utilization(block)),
+              ("outline", lambda: check_outline(block)),
+              ("keep-out", lambda: check_keepout(block)),
+              ("pins", lambda: check_pins(block)),
+              ("macros", lambda: check_macros(block))]
+    for title, check in checks:
+        # Starting utilization is a figure of the placed database, before repair, tree and fill
+        if routed and title == "utilization":
+            print("Skipping utilization: judged on the placed database only")
+            continue
         print(f"Checking {title}")
         problems += check()
     return problems
@@ -300,6 +305,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed database and the flow settings to the floorplan targets.")
     parser.add_argument("database")
     parser.add_argument("config")
+    parser.add_argument("--routed", action="store_true",
+                        help="a database after the clock tree and routing: every check but starting utilization")
     parser.add_argument("--self-test", metavar="BAD_CONFIG",
                         help="plant one fault per check in copies of the database and expect each to fail")
     args = parser.parse_args()
@@ -316,7 +323,7 @@ def main():
         return
 
     print(f"Floorplan check of {args.database} with {args.config}")
-    problems = run_checks(load(args.database), read_config(args.config))
+    problems = run_checks(load(args.database), read_config(args.config), args.routed)
     for problem in problems:
         print(f"  miss: {problem}")
     if problems:
