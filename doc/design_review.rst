@@ -6,8 +6,8 @@ plan alone, by working concrete cases through it. Each finding below is a fault 
 with such a case. Rows R1 to R14 come from the first review, which covered normal
 operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
 of the handshakes and resets. The specification already contains each fix. The status column says
-what has been run so far (commit ``f77ed7a`` for the bench, run place-2 for the
-layout). A row is closed when the run that covers it passes on the signed-off design,
+what has been run so far (commit ``f77ed7a`` for the bench, runs place-4 and route-1
+for the layout). A row is closed when the run that covers it passes on the signed-off design,
 and a later change to the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -28,7 +28,8 @@ and a later change to the architecture is reviewed the same way and added here.
      - Feed the macro clocks about 60 ps before the registers that drive them. Hold
        then needs about -2 ps, and the read path gains 60 ps.
      - sign-off timing at SS and FF after the clock tree (hold)
-     - open: no clock tree yet
+     - hold met at SS and FF in run route-1, macros 44 to 69 ps early, 12,588 hold
+       buffers (mostly scan hops)
    * - R2
      - With four banks and one parent in the arbiter, each writeback blocks a child,
        so a level of 96 parents takes about 170 cycles against 128 for 1.25 N + 8.
@@ -91,7 +92,7 @@ and a later change to the architecture is reviewed the same way and added here.
        alone move the count by half. The planned size is measured and reported
        against its target.
      - placed-cell count in the runs table
-     - counted at placement (place-2)
+     - counted at placement (place-4)
    * - R9
      - The quantizer read the child registers one cycle after the merge, when they
        already held the next parent's children.
@@ -122,7 +123,7 @@ and a later change to the architecture is reviewed the same way and added here.
      - No change. The error is on the safe side for IR drop, and the specification
        states it.
      - the sign-off ir check
-     - open: no IR run yet
+     - sign-off ir passes in run route-1 (1.16%)
    * - R13
      - With ``node_ready`` low the output register's clock gate stays closed, so a
        core reset alone left ``node_valid`` and the aborted pass's node in place for
