@@ -5,8 +5,9 @@ Each row is one run of the flow or of a part of it. For placement runs, setup sl
 is at SS with ideal clocks before the clock tree, 5% derate and 30 ps uncertainty, and
 hold is the pre-tree figure at SS, not a sign-off figure. For runs that reached GDS,
 slack is the sign-off's, with extracted parasitics and propagated clocks, setup at SS
-and hold at the worst corner, and DRC is the router's violation count. Cells are
-standard cells without taps.
+and hold at the worst corner, and DRC is the router's violation count. For a run that stopped at global route,
+slack is the flow's own estimate after its repair. Cells are standard cells without
+taps.
 Records of the runs that decided something are listed below the table.
 
 .. csv-table::
@@ -20,3 +21,4 @@ Records:
 - ``place-2.rst``: placement after the packer's skid register.
 - ``place-3.rst``: placements 3 and 4, clock-gate enables and the staging credit.
 - ``route-1.rst``: the first pass to GDS and the first full sign-off run.
+- ``route-2.rst``: the clock tree and global route of placement 4.
