@@ -22,3 +22,4 @@ Records:
 - ``place-3.rst``: placements 3 and 4, clock-gate enables and the staging credit.
 - ``route-1.rst``: the first pass to GDS and the first full sign-off run.
 - ``route-2.rst``: the clock tree and global route of placement 4.
+- ``cts-study.rst``: the causes of the clock skew and slew misses, and the tree settings that followed.

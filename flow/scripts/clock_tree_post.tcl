@@ -3,6 +3,12 @@
 set block [ord::get_db_block]
 set macro_lead 60.0
 
+# Split long clock leaf wires
+# The tree gives gated nets of about 200 sinks or fewer no leaf buffers, so a tree
+# buffer can drive a dozen registers scattered over 100 um with over 60 ps of slew.
+repair_clock_nets -max_wire_length 50
+estimate_parasitics -placement
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

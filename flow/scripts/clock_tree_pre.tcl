@@ -19,3 +19,8 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 puts "Detached [llength $::detached_macro_clocks] macro clock pins from the clock tree"
+
+# Estimate clock wires on M5
+# The platform's default of 51 ohm/um overstates the clock wires, which run on M5 at
+# about 19, and the tree then spreads its gated branches by about 150 ps.
+set_wire_rc -clock -layer M5

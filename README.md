@@ -81,9 +81,11 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- Rebuild the layout on the current RTL (placement 4 met setup at global route with no
-  overflow), then the clock tree's port-register skew and clock-pin slew, and the slew
-  of 19 scan inputs. The sign-off's `record` needs a `--record` run on that layout.
+- Rebuild the layout on the current RTL and route it (route-2 met setup at global route
+  with no overflow, and its detailed route did not finish). The clock-tree settings of
+  the clock tree study (port-register skew 29.2 ps and clock-pin slew 46.6 ps, both on
+  placement parasitics) need that routed run to confirm them, and the slew of 19 scan
+  inputs is still open. The sign-off's `record` needs a `--record` run on that layout.
 - Leakage recovery to the Vt mix, and TT leakage after recovery.
 - RTL freeze, and the hand-off views (`make views` is not written).
 - `make signoff` has not yet run from a clean checkout; the route-1 stages were run one
