@@ -21,5 +21,5 @@ Records:
 - ``place-2.rst``: placement after the packer's skid register.
 - ``place-3.rst``: placements 3 and 4, clock-gate enables and the staging credit.
 - ``route-1.rst``: the first pass to GDS and the first full sign-off run.
-- ``route-2.rst``: the clock tree and global route of placement 4.
+- ``route-2.rst``: placement 4 routed, and the sign-off's timing checks on it.
 - ``cts-study.rst``: the causes of the clock skew and slew misses, and the tree settings that followed.

@@ -1,4 +1,4 @@
-Route 2: clock tree and global route of the current RTL
+Route 2: the current RTL to a routed database
 =======================================================
 
 The placed database of run place-4 (RTL ``cf8a451``) was taken through scan
@@ -30,6 +30,25 @@ the hold repair then added 4,116 buffers. The hook's own count of hold buffers i
 database is 13,614, and the difference between the two figures has not been traced
 yet.
 
-Not run: detailed routing was started on the global-route database and had not
-finished when these figures were written, so no sign-off check has run on this
-layout.
+Detailed routing then ended with 0 violations after its optimization iterations, and
+the finish stage wrote the final database. The sign-off's timing checks were run on it
+(``signoff run --only slack,clocks,electrical -D flow=build/flow_r4``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006315 ns, node_ready to packer.out_node[281]$_SDFFE_PP0P_/D;
+   5 of 36145 endpoints miss, by 0.01969 ns in all
+   fail hold/func/FF: -0.002837 ns, regs.cfg_parent_count[6]$_SDFF_PP0_/QN to
+   sequencer.writebacks_remaining[6]$_SDFFE_PP0P_/D; 5 of 36136 endpoints miss
+   fail port_skew/func/SS/clk: 0.080409 ns (at most 0.047059); 353 of 821 port registers over
+   fail slew/func/TT: 71.987 ps (at most 60), box_store.bank[7].read_box[72]$_DFF_P_/CLK; 27 pins over
+   fail slew/func/SS: 38 pins over; worst _94989_/A 0.3491 ns (at most 0.32)
+
+Setup at SS improved from -86.8 ps in route-1 to -6.3 ps, and the remaining misses
+start at ``node_ready`` into the output register. Hold misses by 2.8 ps at FF on the
+configuration words that the core captures at start. The tree of this run still has
+the settings from before the clock tree study, so its port skew and clock-pin slew miss
+as route-1's did.
+
+Not run on this layout: every sign-off check other than slack, clocks and electrical,
+GDS, and the project's scripts.

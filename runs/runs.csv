@@ -6,5 +6,5 @@ place-2,da5fa5f,global placement,+6.1,0.0,-6.3,,,"65,524","10,725.8",251.8 x 201
 place-3,0d6bfbd,global placement,-43.1,-50.9,-6.7,,,"66,064","10,796.7",251.8 x 201.4,52.37%
 place-4,cf8a451,global placement,+21.3,0.0,-6.2,,,"65,141","10,700.0",251.8 x 201.4,52.17%
 route-1,da5fa5f,GDS and full sign-off,-86.8,-141.1,+0.8,0,0,"82,698","12,936.0",251.8 x 201.4,56.58%
-route-2,cf8a451,global route,+0.2,0.0,+10.0,0,,,,251.8 x 201.4,
+route-2,cf8a451,detailed route and timing sign-off,-6.3,-19.7,-2.8,0,0,,,251.8 x 201.4,
 cts-study,cf8a451,clock tree (copies),+0.42,0.0,+8.4,,,,,251.8 x 201.4,

@@ -19,8 +19,9 @@ packer purple); light grey is logic that flat synthesis left unnamed.
 ## Status
 
 The RTL, the testbench and the flow to GDS are in place, and one full sign-off run has
-been made (run route-1). The design is **not signed off**: that run gave SIGNOFF FAIL,
-and its layout is older than the current RTL. Each miss stands with its figure in
+been made (run route-1, on a layout older than the current RTL). The current RTL has
+been routed too (run route-2) and its timing checked. The design is **not signed
+off**: both runs give SIGNOFF FAIL. Each miss stands with its figure in
 [signoff/pending](signoff/pending). The RTL is not frozen.
 
 Targets against measured results. Figures come from the runs named (see
@@ -29,7 +30,7 @@ Targets against measured results. Figures come from the runs named (see
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.0625 GHz at SS | setup WNS +21.3 ps, TNS 0 at global placement, ideal clocks | place-4, `cf8a451` |
-| Timing after routing, both corners | met, with 5% OCV | setup -86.8 ps at SS on 3 endpoints (a path the current RTL no longer has), +155 ps at FF; hold +0.8 ps at FF | route-1 sign-off, layout of `da5fa5f` |
+| Timing after routing, both corners | met, with 5% OCV | setup -6.3 ps at SS on 5 endpoints (node_ready into the output register); hold -2.8 ps at FF on 5 endpoints | route-2 sign-off timing checks, `cf8a451` |
 | Placed cells | about 48,000 | 65,141 standard cells and 6,887 taps (ceiling 96,000) | place-4, `cf8a451` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
 | Outline | 1.25:1 at 52% starting utilization | 251.8 x 201.4 um (core), 52.15% at the floorplan | place-4, `cf8a451` |
@@ -39,8 +40,8 @@ Targets against measured results. Figures come from the runs named (see
 | Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 4.8% SLVT, 88.1% RVT at placement, before the tree and recovery | place-4, `scripts/layout_report.py` |
 | TT leakage | reported before and after recovery | 1,324.4 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-4, `scripts/layout_report.py` |
 | Static IR drop | 3% per rail | 1.16% (8.2 mV) at 78.6 mW, macros at 3.5 mW each on top of their Liberty power | route-1 sign-off `ir` |
-| Port-register skew | 5% of the period or 30 ps | 60.8 ps against 47.1 ps | route-1 sign-off `clocks`, open |
-| Clock-pin slew at TT | 60 ps | 108.2 ps on 32 pins | route-1 sign-off `clocks`, open |
+| Port-register skew | 5% of the period or 30 ps | 80.4 ps at SS against 47.1 ps (29.2 ps estimated with the new tree settings, not routed) | route-2 sign-off `clocks`, open |
+| Clock-pin slew at TT | 60 ps | 72.0 ps on 27 pins (46.6 ps estimated with the new tree settings, not routed) | route-2 sign-off `clocks`, open |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-1 sign-off |
 | Scan | eight chains, every flop | 8 chains of 2,422 to 2,423 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-1, `scripts/scan_shift.py` |
 | Coverage | 90% of lines and branches | 100% of lines (628), 99.2% of branches (238 of 240; the two arms not reached select the second set of child registers, which only BANKS = 4 has) | `signoff --only coverage`, `6714388` |
@@ -81,8 +82,8 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- Rebuild the layout on the current RTL and route it (route-2 met setup at global route
-  with no overflow, and its detailed route did not finish). The clock-tree settings of
+- Route the current RTL with the new clock-tree settings and run every sign-off check
+  on it (route-2 missed setup by 6.3 ps and hold by 2.8 ps). The clock-tree settings of
   the clock tree study (port-register skew 29.2 ps and clock-pin slew 46.6 ps, both on
   placement parasitics) need that routed run to confirm them, and the slew of 19 scan
   inputs is still open. The sign-off's `record` needs a `--record` run on that layout.
