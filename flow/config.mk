@@ -67,9 +67,17 @@ export POST_CTS_TCL = $(URSON_SCRIPTS)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export URSON_SDC_FILE = $(SDC_FILE)
 
-# Repair margins in ps
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair margins in ps. Route-2 with 10 ps of hold margin and none for setup
+# ended 2.8 ps short of hold at FF and 6.3 ps short of setup at SS on the
+# extracted routes, so both margins cover that step with room to spare.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
+# Slew and capacitance margins in percent of the limits. Route-2's repair met
+# the 320 ps slew limit on estimated wires, and 38 pins read up to 349 ps
+# (9% over) on the extracted routes.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
