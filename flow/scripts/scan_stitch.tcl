@@ -113,13 +113,79 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [list reg_clk [domain_order [dict get $domains reg_clk] $band]]
 
-# Move a synchronizer stage away from the end of a chain
+# Start and end each chain on a register clocked straight from its port
+# A chain's first and last flops are port registers, whose clock must stay
+# within 5% of the period of the mean. Behind a clock gate and its subtree a
+# register is clocked about 50 ps late, so the nearest ungated register to
+# each scan port is moved to that end of its chain.
+proc port_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_ungated {chains clock point taken} {
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach entry $chains {
+    lassign $entry chain_clock flops
+    if {$chain_clock ne $clock} {
+      continue
+    }
+    foreach flop $flops {
+      lassign $flop inst x y net
+      set name [$inst getName]
+      if {$net ne $clock || [dict exists $taken $name] || ![chain_end_allowed $inst]} {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 924 "No ungated $clock register is left to start or end a chain"
+  }
+  return $best
+}
+
+# Keep synchronizer stages away from the ends of a chain
 # A first stage must feed only its second stage, and a reset synchronizer
-# must not reach a port, so the last flop is the last one that is neither.
+# must not reach a port.
 proc chain_end_allowed {inst} {
   set name [$inst getName]
   return [expr {![string match *first_stage* $name] && ![string match *reset_sync.* $name]}]
 }
+
+set taken [dict create]
+set ends {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set clock [lindex $chains $chain 0]
+  set head [nearest_ungated $chains $clock [port_centre $block "scan_in\[$chain\]"] $taken]
+  dict set taken [[lindex $head 0] getName] 1
+  set tail [nearest_ungated $chains $clock [port_centre $block "scan_out\[$chain\]"] $taken]
+  dict set taken [[lindex $tail 0] getName] 1
+  lappend ends [list $head $tail]
+}
+set moved_chains {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  lassign [lindex $chains $chain] clock flops
+  set kept {}
+  foreach flop $flops {
+    if {![dict exists $taken [[lindex $flop 0] getName]]} {
+      lappend kept $flop
+    }
+  }
+  lassign [lindex $ends $chain] head tail
+  lappend moved_chains [list $clock [concat [list $head] $kept [list $tail]]]
+}
+set chains $moved_chains
+
+# Move a synchronizer stage away from the end of a chain
+# A first stage must feed only its second stage, and a reset synchronizer
+# must not reach a port, so the last flop is the last one that is neither.
 set ordered {}
 foreach entry $chains {
   lassign $entry clock flops
