@@ -10,6 +10,7 @@ help:
 	@echo "make test        bench, model and sign-off function checks (as CI)"
 	@echo "make ci          everything CI runs, through global placement"
 	@echo "make place       the flow through global placement"
+	@echo "make eco         the routed block after the timing ECO and leakage recovery"
 	@echo "make signoff     every result from a clean checkout to GDS, then sign-off"
 
 # Locked limits
@@ -42,13 +43,14 @@ ci: test report-place early
 
 # Every result from a clean checkout to GDS, then sign-off
 # Every check runs, and the target fails at the end if any of them failed
-signoff: finish
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --routed $(FLOW_RESULTS)/6_final.odb flow/config.mk || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --routed $(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # Project checks beside sign-off, each followed by its bad inputs

@@ -8,6 +8,7 @@ FLOW_RTL ?= rtl
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/urson_bru/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/urson_bru/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/urson_bru/eco
 
 # The platform sets DONT_USE_CELLS after reading the design config, so the
 # list goes on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
@@ -21,7 +22,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_RO
 FLOW_STAMPS = python3 $(FLOW_DIR)/scripts/stage_stamps.py --root $(FLOW_ROOT) --config $(FLOW_CONFIG) \
   --rtl $(FLOW_RTL) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
 
-.PHONY: synth floorplan place report-place floorplan-check-test cts route finish
+.PHONY: synth floorplan place report-place floorplan-check-test cts route finish eco
 
 synth:
 	$(FLOW_STAMPS) prepare
@@ -71,3 +72,25 @@ finish: route
 	$(FLOW_ORFS) finish
 	$(FLOW_STAMPS) record
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
+
+# Repair hold at the fast corner and setup at the slow corner on the routed
+# database, each in a session with one corner, then recover leakage by Vt.
+# The result is the flow variant eco, which sign-off reads.
+ECO_SCRIPT = $(FLOW_DIR)/scripts/eco.tcl
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 8
+
+eco: finish
+	$(FLOW_STAMPS) prepare
+	mkdir -p $(ECO_RESULTS)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_hold CORNERS=fast \
+	  URSON_ECO_PASS=hold URSON_ECO_MARGIN=$(ECO_HOLD_MARGIN) \
+	  URSON_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_hold.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_setup CORNERS=slow \
+	  URSON_ECO_PASS=setup URSON_ECO_MARGIN=$(ECO_SETUP_MARGIN) \
+	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_0_eco_hold.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_STAMPS) record
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners

@@ -23,3 +23,4 @@ Records:
 - ``route-1.rst``: the first pass to GDS and the first full sign-off run.
 - ``route-2.rst``: placement 4 routed, and the sign-off's timing checks on it.
 - ``cts-study.rst``: the causes of the clock skew and slew misses, and the tree settings that followed.
+- ``route-3.rst``: a clean checkout to GDS with the new tree settings, the full sign-off run, and route 4.

@@ -8,3 +8,5 @@ place-4,cf8a451,global placement,+21.3,0.0,-6.2,,,"65,141","10,700.0",251.8 x 20
 route-1,da5fa5f,GDS and full sign-off,-86.8,-141.1,+0.8,0,0,"82,698","12,936.0",251.8 x 201.4,56.58%
 route-2,cf8a451,detailed route and timing sign-off,-6.3,-19.7,-2.8,0,0,,,251.8 x 201.4,
 cts-study,cf8a451,clock tree (copies),+0.42,0.0,+8.4,,,,,251.8 x 201.4,
+route-3,cf8a451,GDS and full sign-off,+8.1,0.0,+0.1,0,0,,"13,031",251.8 x 201.4,
+route-4,cf8a451,GDS (flow report only),+4.8,0.0,-0.4,,0,,,251.8 x 201.4,

@@ -2,14 +2,16 @@ include = "signoff/urson_bru.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work folder, which -D flow=FOLDER moves
+# The flow's work folder and the variant that is signed off, which
+# -D flow=FOLDER and -D variant=base move (base is the layout before the ECO)
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/asap7/urson_bru/base/1_2_yosys.v"
-odb = "$flow/results/asap7/urson_bru/base/6_final.odb"
-gds = "$flow/results/asap7/urson_bru/base/6_final.gds"
+odb = "$flow/results/asap7/urson_bru/$variant/6_final.odb"
+gds = "$flow/results/asap7/urson_bru/$variant/6_final.gds"
 
 # Modes
 [[mode]]

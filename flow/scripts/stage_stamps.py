@@ -31,6 +31,9 @@ STAGES = [
     ("finish", ["flow/scripts/layer_rc.tcl"],
      ["6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "6_final.odb", "6_final.def", "6_final.v",
       "6_final.spef", "6_final.gds"]),
+    ("eco", ["flow/scripts/eco.tcl"],
+     ["../eco/6_0_eco_hold.odb", "../eco/6_1_fill.odb", "../eco/6_1_fill.sdc", "../eco/6_final.odb",
+      "../eco/6_final.v", "../eco/6_final.spef", "../eco/6_final.gds"]),
 ]
 
 

@@ -1,0 +1,258 @@
+# Timing ECO and leakage recovery
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(URSON_ECO_INPUT)
+set block [ord::get_db_block]
+set pass $::env(URSON_ECO_PASS)
+set margin $::env(URSON_ECO_MARGIN)
+
+# Read the functional mode as sign-off times it
+# One corner is loaded in each pass, because with both loaded the port
+# budgets and the fast corner's hold read up to 18 ps worse than sign-off's.
+set ::clock_tree_built 1
+source $::env(URSON_SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+source $::env(FASTROUTE_TCL)
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(URSON_ECO_OUTPUT).spef
+read_spef $::env(URSON_ECO_OUTPUT).spef
+
+# Start incremental global routing before any change
+global_route -start_incremental
+
+# Worst slack from the worst path of each group
+# The cached worst slack of sta::worst_slack_cmd is not updated after
+# swapMaster, and read -688 ps while every path met timing.
+proc worst_slack {side} {
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc slack_summary {title} {
+  puts [format "==== %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d, capacitance %d" $title \
+    [worst_slack max] [sta::endpoint_violation_count max] \
+    [worst_slack min] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc worst_output_slack {inst} {
+  set worst 1e9
+  foreach pin [output_pins $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+proc worst_output_slew {inst} {
+  set worst 0.0
+  foreach pin [output_pins $inst] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Record the nets and cells before any change
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
+slack_summary "$pass pass, before"
+
+# Remove the fillers for new and larger cells
+remove_fillers
+
+# Repair hold at the fast corner
+if {$pass eq "hold"} {
+  if {[worst_slack min] < $margin} {
+    repair_timing -hold -hold_margin $margin -verbose
+  }
+  slack_summary "after hold repair"
+}
+
+# Repair setup at the slow corner
+# Only sizing and Vt moves are used, because a new buffer needs a global route
+# tree that the routed database does not have (RSZ-0074).
+if {$pass eq "setup"} {
+  if {[worst_slack max] < $margin} {
+    repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  }
+  slack_summary "after setup repair"
+}
+
+# Swap low-Vt cells to RVT where slack allows
+# Each candidate is swapped from the largest slack down and swapped back
+# when the worst path through it then falls under the margin. Clock tree
+# cells keep their flavor, since a slower clock buffer moves skew.
+if {$pass eq "setup"} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor]} {
+      continue
+    }
+    set regular [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$regular eq "NULL"} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    set slack [worst_output_slack $inst]
+    if {$slack < $margin + 5.0} {
+      continue
+    }
+    lappend candidates [list $slack $inst $regular]
+  }
+
+  set floor [expr {min($margin, [worst_slack max])}]
+  set slew_limit [expr {320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+  set swaps [dict create]
+  set kept 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst regular
+    set original [$inst getMaster]
+    set slew [worst_output_slew $inst]
+    $inst swapMaster $regular
+    if {[worst_output_slack $inst] < $margin || [worst_output_slew $inst] > max($slew, $slew_limit)} {
+      $inst swapMaster $original
+      incr kept
+    } else {
+      dict set swaps [$inst getName] $original
+    }
+  }
+  puts "Vt recovery: [llength $candidates] candidates, [dict size $swaps] swapped to RVT, $kept kept"
+
+  # Swap back the cells on and beside the worst path while it is under the margin
+  # A swapped cell slows its own stage and, by its input capacitance, the stage
+  # that drives it, so every swapped cell on a net of the path goes back.
+  set rounds 0
+  while {[worst_slack max] < $floor && $rounds < 200} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set undone 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net] {
+        set name [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $swaps $name]} {
+          [$block findInst $name] swapMaster [dict get $swaps $name]
+          dict unset swaps $name
+          incr undone
+        }
+      }
+    }
+    if {$undone == 0} {
+      break
+    }
+    incr rounds
+  }
+  puts "Vt recovery: [dict size $swaps] cells left on RVT after $rounds rounds of swapping back"
+  slack_summary "after Vt recovery"
+}
+
+# Place the new and resized cells only
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend moved $inst
+  } elseif {[[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "Cells new or resized: [llength $moved]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Route the nets whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "Nets to route again: $changed"
+global_route -end_incremental
+if {$changed > 0} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $::env(OR_SEED) -output_drc $::env(URSON_ECO_OUTPUT).drc.rpt -verbose 1
+}
+
+# Fill the rows again and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "nets left unrouted after the ECO"
+}
+
+write_db $::env(URSON_ECO_OUTPUT)
