@@ -18,10 +18,12 @@ packer purple); light grey is logic that flat synthesis left unnamed.
 
 ## Status
 
-The RTL, the testbench and the flow to GDS are in place, and one full sign-off run has
-been made (run route-1, on a layout older than the current RTL). The current RTL has
-been routed too (run route-2) and its timing checked. The design is **not signed
-off**: both runs give SIGNOFF FAIL. Each miss stands with its figure in
+The RTL, the testbench and the flow to GDS are in place. `make signoff` ran from a clean
+checkout (run route-3, commit `d92d251`, RTL `cf8a451`) and gave SIGNOFF FAIL with one
+real miss: two port registers (a gated scan-chain head) 54.2 ps from the mean clock
+arrival against 47.1 ps. Setup (+8.1 ps at SS), hold (+0.1 ps at FF), clock-pin slew,
+pin slews, DRC, LVS, IR drop and the project's scripts pass there. The design is **not
+signed off**. Each miss stands with its figure in
 [signoff/pending](signoff/pending). The RTL is not frozen.
 
 Targets against measured results. Figures come from the runs named (see
@@ -30,7 +32,7 @@ Targets against measured results. Figures come from the runs named (see
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 1.0625 GHz at SS | setup WNS +21.3 ps, TNS 0 at global placement, ideal clocks | place-4, `cf8a451` |
-| Timing after routing, both corners | met, with 5% OCV | setup -6.3 ps at SS on 5 endpoints (node_ready into the output register); hold -2.8 ps at FF on 5 endpoints | route-2 sign-off timing checks, `cf8a451` |
+| Timing after routing, both corners | met, with 5% OCV | setup +8.1 ps at SS, hold +0.1 ps at FF | route-3 sign-off, `d92d251` |
 | Placed cells | about 48,000 | 65,141 standard cells and 6,887 taps (ceiling 96,000) | place-4, `cf8a451` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
 | Outline | 1.25:1 at 52% starting utilization | 251.8 x 201.4 um (core), 52.15% at the floorplan | place-4, `cf8a451` |
@@ -40,8 +42,8 @@ Targets against measured results. Figures come from the runs named (see
 | Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 4.8% SLVT, 88.1% RVT at placement, before the tree and recovery | place-4, `scripts/layout_report.py` |
 | TT leakage | reported before and after recovery | 1,324.4 uW at placement (1,289 uW in the macros, an estimate from their typical-only view) | place-4, `scripts/layout_report.py` |
 | Static IR drop | 3% per rail | 1.16% (8.2 mV) at 78.6 mW, macros at 3.5 mW each on top of their Liberty power | route-1 sign-off `ir` |
-| Port-register skew | 5% of the period or 30 ps | 80.4 ps at SS against 47.1 ps (29.2 ps estimated with the new tree settings, not routed) | route-2 sign-off `clocks`, open |
-| Clock-pin slew at TT | 60 ps | 72.0 ps on 27 pins (46.6 ps estimated with the new tree settings, not routed) | route-2 sign-off `clocks`, open |
+| Port-register skew | 5% of the period or 30 ps | 54.2 ps at SS on 2 of 821 port registers against 47.1 ps | route-3 sign-off `clocks`, open |
+| Clock-pin slew at TT | 60 ps | passes | route-3 sign-off `clocks` |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-1 sign-off |
 | Scan | eight chains, every flop | 8 chains of 2,422 to 2,423 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-1, `scripts/scan_shift.py` |
 | Coverage | 90% of lines and branches | 100% of lines (628), 99.2% of branches (238 of 240; the two arms not reached select the second set of child registers, which only BANKS = 4 has) | `signoff --only coverage`, `6714388` |
@@ -82,15 +84,16 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- Route the current RTL with the new clock-tree settings and run every sign-off check
-  on it (route-2 missed setup by 6.3 ps and hold by 2.8 ps). The clock-tree settings of
-  the clock tree study (port-register skew 29.2 ps and clock-pin slew 46.6 ps, both on
-  placement parasitics) need that routed run to confirm them, and the slew of 19 scan
-  inputs is still open. The sign-off's `record` needs a `--record` run on that layout.
-- Leakage recovery to the Vt mix, and TT leakage after recovery.
-- RTL freeze, and the hand-off views (`make views` is not written).
-- `make signoff` has not yet run from a clean checkout; the route-1 stages were run one
-  by one with the same hooks.
+- Port-register skew: chains now start and end on ungated registers (commit `b76cb64`).
+  Run route-4 rebuilt the layout with that change (flow report: setup +4.8 ps at SS,
+  hold -0.4 ps at FF on one endpoint, 0 router violations), and sign-off has not been run
+  on it.
+- The ECO stage (`make eco`: hold at FF, setup at SS, Vt recovery, incremental routing)
+  is written and was run in parts on route-3's layout; it has not yet run with its
+  detailed routing inside `make signoff`. TT leakage after recovery is not yet measured.
+  The sign-off's `record` needs a `--record` run on the layout after the ECO.
+- RTL freeze. The hand-off views (`flow/views.mk` and its scripts) are drafted and not yet
+  part of the Makefile or run.
 - The placed count (65,141 cells) is above the planned 48,000.
 - One mutant of the sign-off draw survives: a box-bank read-register clock gate stuck
   enabled. It reloads a macro output that has not changed, so no test at the ports can
