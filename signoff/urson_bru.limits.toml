@@ -83,3 +83,9 @@ load_ff = 4.0
 figure = "level_drain_cycles"
 value = "bench_level_cycles - bench_level_parents * max(1.0, 5.0 / bench_banks)"
 max = 8.0
+
+# Outline fixed at RTL freeze: the die of 256.122 x 205.740 um that the frozen
+# RTL gave at 52% starting utilization and 1.25:1.
+[[goal]]
+figure = "die_area_um2"
+max = 52695.0
