@@ -292,6 +292,22 @@ if {$pass eq "setup"} {
     incr rounds
   }
   puts "Vt recovery: [dict size $swaps] cells left on RVT after $rounds rounds of swapping back"
+
+  # The same swaps by class: fill and decap cells have no signal pin, so no
+  # slack holds them, and they go to RVT with the logic around them
+  set classes [dict create logic 0 decap 0 fill 0 tap 0]
+  dict for {name original} $swaps {
+    set master [[$block findInst $name] getMaster]
+    set class logic
+    foreach {prefix kind} {DECAP decap FILL fill TAP tap} {
+      if {[string match ${prefix}* [$master getName]]} {
+        set class $kind
+      }
+    }
+    dict incr classes $class
+  }
+  puts "Vt recovery by class: logic [dict get $classes logic], decap [dict get $classes decap],\
+    fill [dict get $classes fill], tap [dict get $classes tap]"
   slack_summary "after Vt recovery"
 }
 
