@@ -51,14 +51,17 @@ signoff: eco
 	$(PYTHON) scripts/check_floorplan.py --routed $(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  LAYOUT_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory layout-report LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb \
+	  LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Project checks beside sign-off, each followed by its bad inputs
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 LAYOUT_ODB ?= $(PLACED_ODB)
+LAYOUT_SPEF ?=
 
 .PHONY: xcheck scan-shift layout-report
 
@@ -72,7 +75,9 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --self-test
 
-# Vt mix, TT leakage, placed cells and port-register clocks
+# Vt mix, TT leakage, cell budget by class and port-register clocks by side
+# (on extracted parasitics where LAYOUT_SPEF names them)
+layout_spef = $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF))
 layout-report:
-	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB)
-	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) --self-test
+	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) $(layout_spef)
+	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) $(layout_spef) --self-test

@@ -98,3 +98,27 @@ eco: finish
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	$(FLOW_STAMPS) record
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
+
+# Routed ECO that adds a cell, on a copy of the layout after the ECO stage:
+# one hold buffer in front of the endpoint with the least hold slack at FF,
+# placed on sites that fill cells give up, with only its two nets routed
+# again, then the final database and GDS as the flow variant eco_insert.
+# Sign-off reads it with -D variant=eco_insert. It is not part of make
+# signoff, and needs only the ECO stage's database and the finish stage's
+# parasitics in the build folder.
+ECO_INSERT_RESULTS = $(FLOW_WORK)/results/asap7/urson_bru/eco_insert
+ECO_INSERT_BUFFER ?= BUFx2_ASAP7_75t_R
+
+.PHONY: eco-insert
+
+eco-insert:
+	@for f in $(ECO_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc; do \
+	  test -s $$f || { echo "eco-insert: missing input $$f" >&2; exit 1; }; done
+	mkdir -p $(ECO_INSERT_RESULTS)
+	$(FLOW_ORFS) FLOW_VARIANT=eco_insert run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_insert.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_insert CORNERS=fast URSON_ECO_BUFFER=$(ECO_INSERT_BUFFER) \
+	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_final.odb URSON_ECO_OUTPUT=$(ECO_INSERT_RESULTS)/6_1_fill.odb \
+	  URSON_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_INSERT_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_INSERT_RESULTS)/6_final.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco_insert do-6_report do-gds

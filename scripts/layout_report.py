@@ -32,6 +32,12 @@ PATTERNS = {
     "clock": re.compile(r"^clock (\S+) registers (\d+) insertion_ps ([\d.-]+) ([\d.-]+) ([\d.-]+) "
                         r"skew_ps ([\d.-]+)$"),
     "clock_error": re.compile(r"^clock_error (.+)$"),
+    "budget": re.compile(r"^budget flops (\d+) scan_flops (\d+) clock_gates (\d+) flop_inverters (\d+) logic (\d+) "
+                         r"tie (\d+) clock_tree (\d+) hold_buffers (\d+) port_buffers (\d+) repair_buffers (\d+) "
+                         r"taps (\d+) fill (\d+) decap (\d+)$"),
+    "parasitics": re.compile(r"^parasitics (spef \S+|placement)$"),
+    "group": re.compile(r"^group (\S+) clock (\S+) registers (\d+) insertion_ps ([\d.-]+) ([\d.-]+) ([\d.-]+) "
+                        r"skew_ps ([\d.-]+) from_clock_mean_ps ([\d.-]+) ([\d.-]+)$"),
     "done": re.compile(r"^done$"),
 }
 
@@ -40,10 +46,13 @@ class CheckError(Exception):
     pass
 
 
-def run_openroad(database, corner, work, timeout, sdc=None, self_test=None):
+def run_openroad(database, corner, work, timeout, sdc=None, self_test=None, spef=None):
     environment = dict(os.environ, LAYOUT_ODB=str(database), LAYOUT_CORNER=corner, FLOW_HOME=FLOW_HOME)
+    environment.pop("LAYOUT_SPEF", None)
     if sdc is not None:
         environment["LAYOUT_SDC"] = str(sdc)
+    if spef is not None:
+        environment["LAYOUT_SPEF"] = str(spef)
     if self_test is not None:
         environment["LAYOUT_SELF_TEST"] = self_test
     work.mkdir(parents=True, exist_ok=True)
@@ -104,6 +113,21 @@ def judge(typical, slow):
     if standard == 0:
         failures.append("no standard cells")
 
+    # The budget's classes must add up to the counts above
+    names = ["flops", "scan_flops", "clock_gates", "flop_inverters", "logic", "tie", "clock_tree", "hold_buffers",
+             "port_buffers", "repair_buffers", "taps", "fill", "decap"]
+    budget = dict(zip(names, [int(value) for value in single(typical, "budget")]))
+    logic_classes = ["flops", "clock_gates", "flop_inverters", "logic", "tie", "clock_tree", "hold_buffers",
+                     "port_buffers", "repair_buffers"]
+    print("  budget: " + ", ".join(f"{name.replace('_', ' ')} {budget[name]}" for name in names))
+    figures.update({f"budget_{name}": count for name, count in budget.items()})
+    if sum(budget[name] for name in logic_classes) != standard:
+        failures.append(f"budget: classes of standard cells add up to {sum(budget[n] for n in logic_classes)}, "
+                        f"not {standard}")
+    if budget["taps"] != taps or budget["fill"] + budget["decap"] != fill:
+        failures.append(f"budget: {budget['taps']} taps and {budget['fill'] + budget['decap']} fill and decap, "
+                        f"not {taps} and {fill}")
+
     rvt, lvt, slvt, other = [int(value) for value in single(typical, "vt")]
     if other or standard == 0:
         failures.append(f"Vt mix cannot be computed: {other} cells of no known flavour")
@@ -143,6 +167,16 @@ def judge(typical, slow):
         print(f"  clock {clock}: {registers} port registers, insertion delay {low} to {high} ps "
               f"(mean {mean}), skew {skew} ps at SS")
         figures[f"skew_{clock}_ps"] = float(skew)
+    print(f"  clock parasitics: {single(slow, 'parasitics')[0]}")
+    groups = slow.get("group", [])
+    for side in ("west", "east", "south"):
+        if not any(values[0] == side for values in groups):
+            failures.append(f"clock: no port registers found on the {side} side")
+    for side, clock, registers, low, mean, high, skew, below, above in groups:
+        print(f"  {side} ports, {clock}: {registers} registers, insertion delay {low} to {high} ps "
+              f"(mean {mean}), skew {skew} ps, {below} to {above} ps from the mean of the clock's port registers, "
+              f"at SS")
+        figures[f"skew_{side}_{clock}_ps"] = float(skew)
     return failures, figures
 
 
@@ -153,12 +187,12 @@ def single(results, key):
     return values[0]
 
 
-def report(database, sdc, work, timeout, self_test=None):
+def report(database, sdc, work, timeout, self_test=None, spef=None):
     typical = run_openroad(database, "TT", work, timeout, self_test=self_test)
     slow = None
     buffered, flop_count = [int(value) for value in single(typical, "tree")]
     if flop_count and buffered * 2 >= flop_count:
-        slow = run_openroad(database, "SS", work, timeout, sdc=sdc)
+        slow = run_openroad(database, "SS", work, timeout, sdc=sdc, spef=spef)
     return judge(typical, slow)
 
 
@@ -166,8 +200,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="placed or routed database (.odb)")
     parser.add_argument("--sdc", default="constraints/urson_bru_func.sdc", help="constraints for the clock section")
+    parser.add_argument("--spef", help="extracted parasitics of a routed database, for the clock section")
     parser.add_argument("--self-test", action="store_true",
-                        help="report with every cell moved to SLVT, then without the RVT Liberty; both must fail")
+                        help="report with every cell moved to SLVT, without the RVT Liberty, and with one budget "
+                             "class dropped; each must fail")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
     parser.add_argument("--work", default="build/checks/layout_report", help="output folder")
     options = parser.parse_args()
@@ -182,12 +218,16 @@ def main():
             raise CheckError(f"database {database} not found")
         if not sdc.is_file():
             raise CheckError(f"constraints {sdc} not found")
+        spef = Path(options.spef).resolve() if options.spef else None
+        if spef is not None and not spef.is_file():
+            raise CheckError(f"parasitics {spef} not found")
         if options.self_test:
             missed = 0
-            for case in ("all_slvt", "no_rvt_liberty"):
+            cases = ("all_slvt", "no_rvt_liberty", "budget_drop")
+            for case in cases:
                 print(f"layout_report: self-test, {case}")
                 try:
-                    failures, _ = report(database, sdc, work / "self_test" / case, options.timeout, case)
+                    failures, _ = report(database, sdc, work / "self_test" / case, options.timeout, case, spef)
                 except CheckError as error:
                     failures = [str(error)]
                 for failure in failures:
@@ -198,11 +238,11 @@ def main():
                     print("layout_report: self-test case passed, but it must fail")
                     missed += 1
             if missed:
-                print(f"LAYOUT REPORT SELF-TEST FAIL: {missed} of 2 bad inputs passed")
+                print(f"LAYOUT REPORT SELF-TEST FAIL: {missed} of {len(cases)} bad inputs passed")
                 return 1
-            print("LAYOUT REPORT SELF-TEST PASS: 2 of 2 bad inputs failed")
+            print(f"LAYOUT REPORT SELF-TEST PASS: {len(cases)} of {len(cases)} bad inputs failed")
             return 0
-        failures, figures = report(database, sdc, work / "design", options.timeout)
+        failures, figures = report(database, sdc, work / "design", options.timeout, spef=spef)
     except CheckError as error:
         print(f"LAYOUT REPORT FAIL: {error}")
         return 1

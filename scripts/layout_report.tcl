@@ -83,6 +83,71 @@ puts "layout_report: cells [join $counts]"
 puts "layout_report: vt RVT [dict get $flavour_counts R] LVT [dict get $flavour_counts L]\
   SLVT [dict get $flavour_counts SL] other [dict get $flavour_counts other]"
 
+# Cell budget by class, from each cell's kind, its name and what it drives
+# Names: the resizer's hold buffers are holdN, its port buffers inputN and
+# outputN; a clock tree cell drives a clock net or is a tree dummy load.
+set budget [dict create flops 0 scan_flops 0 clock_gates 0 flop_inverters 0 logic 0 tie 0 clock_tree 0 \
+  hold_buffers 0 port_buffers 0 repair_buffers 0 taps 0 fill 0 decap 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    continue
+  }
+  set drives_clock 0
+  set input_from_flop 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+    if {[$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+          set input_from_flop 1
+        }
+      }
+    }
+  }
+  set inst_name [$inst getName]
+  if {[string match TAPCELL* $name] || [$master getType] eq "CORE_WELLTAP"} {
+    set class taps
+  } elseif {[string match FILLER* $name]} {
+    set class fill
+  } elseif {[string match DECAP* $name]} {
+    set class decap
+  } elseif {[regexp {^(SDF|DFF)} $name]} {
+    set class flops
+    if {[string match SDF* $name]} {
+      dict incr budget scan_flops
+    }
+  } elseif {[string match ICG* $name]} {
+    set class clock_gates
+  } elseif {[string match TIE* $name]} {
+    set class tie
+  } elseif {[regexp {^(BUF|HB|INV|CKINV)} $name] && ($drives_clock || [string match clkload* $inst_name])} {
+    set class clock_tree
+  } elseif {[regexp {^hold[0-9]+$} $inst_name]} {
+    set class hold_buffers
+  } elseif {[regexp {^(input|output)[0-9]+$} $inst_name]} {
+    set class port_buffers
+  } elseif {[regexp {^(BUF|HB)} $name]} {
+    set class repair_buffers
+  } elseif {[string match INV* $name] && $input_from_flop} {
+    set class flop_inverters
+  } else {
+    set class logic
+  }
+  if {$self_test eq "budget_drop" && $class eq "hold_buffers"} {
+    continue
+  }
+  dict incr budget $class
+}
+puts "layout_report: budget [join $budget]"
+
 # Leakage, once every master in use has its Liberty
 set unlinked {}
 foreach name [dict keys $masters] {
@@ -128,13 +193,20 @@ if {$buffered * 2 < [llength $flops] || ![info exists ::env(LAYOUT_SDC)]} {
   exit
 }
 
-# Time the built tree with the functional constraints
+# Time the built tree with the functional constraints, on the extracted
+# parasitics of a routed layout where they are given
 read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF)
+  puts "layout_report: parasitics spef $::env(LAYOUT_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "layout_report: parasitics placement"
+}
 
-# Walk from the data ports through logic to the registers
+# Walk from the data and scan ports through logic to the registers
 set port_pattern {^(tri_|sched_|node_|reg_)}
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -142,11 +214,25 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set scan_pattern {^scan_(in|out)}
 set port_registers [dict create]
+set group_registers [dict create]
+set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![regexp $port_pattern $name] || [string match *rst_n $name] || $name in $clock_ports} {
+  set scan [regexp $scan_pattern $name]
+  if {!($scan || [regexp $port_pattern $name]) || [string match *rst_n $name] || $name in $clock_ports} {
     continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } else {
+    set side north
   }
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set pending [list [$bterm getNet]]
@@ -166,6 +252,7 @@ foreach bterm [$block getBTerms] {
       set master [$inst getMaster]
       if {[regexp {^(SDF|DFF)} [$master getName]]} {
         dict set port_registers [$inst getName] 1
+        dict set group_registers $side [$inst getName] 1
       } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
         foreach next [$inst getITerms] {
           if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
@@ -179,6 +266,7 @@ foreach bterm [$block getBTerms] {
 
 # Clock arrival at each port register, late, with the constraints' derates
 set arrivals [dict create]
+set clock_means [dict create]
 foreach name [dict keys $port_registers] {
   set pin [sta::find_pin $name/CLK]
   set clocks [get_property $pin clocks]
@@ -197,5 +285,33 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts [format "layout_report: clock %s registers %d insertion_ps %.1f %.1f %.1f skew_ps %.1f" $clock \
     [llength $values] [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end] \
     [expr {[lindex $values end] - [lindex $values 0]}]]
+  dict set clock_means $clock [expr {$total / [llength $values]}]
+}
+
+# The same by port side, with each side's distance from the mean of all the
+# clock's port registers
+foreach side [lsort [dict keys $group_registers]] {
+  set arrivals [dict create]
+  foreach name [dict keys [dict get $group_registers $side]] {
+    set pin [sta::find_pin $name/CLK]
+    set clocks [get_property $pin clocks]
+    if {$pin eq "NULL" || [llength $clocks] != 1} {
+      puts "layout_report: clock_error $name/CLK has [llength $clocks] clocks"
+      continue
+    }
+    dict lappend arrivals [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
+  }
+  foreach clock [lsort [dict keys $arrivals]] {
+    set values [lsort -real [dict get $arrivals $clock]]
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    set mean [dict get $clock_means $clock]
+    puts [format "layout_report: group %s clock %s registers %d insertion_ps %.1f %.1f %.1f skew_ps %.1f\
+      from_clock_mean_ps %.1f %.1f" $side $clock [llength $values] [lindex $values 0] \
+      [expr {$total / [llength $values]}] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+      [expr {[lindex $values 0] - $mean}] [expr {[lindex $values end] - $mean}]]
+  }
 }
 puts "layout_report: done"
