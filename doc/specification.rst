@@ -405,9 +405,60 @@ by the stitching step. During shift ``scan_en`` holds all clock gates open.
 Size
 ----
 
-The planned size is about 48,000 placed cells. Trial synthesis sets ``BANKS`` to the
+The planned size was about 48,000 placed cells. Trial synthesis sets ``BANKS`` to the
 value, 4 or 8, whose cell count comes nearest to that figure (8 is planned). The cell
 count and the BANKS decision are recorded in the runs table.
+
+The frozen RTL measures larger, and the planned size is corrected to the measured one:
+63,711 cells after synthesis and 84,990 standard cells in the routed block (run
+route-6, from ``scripts/layout_report.py`` on the layout after the ECO stage). The
+function is the same; the growth is in cells that the flow adds for timing. By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Note
+   * - Scan flops
+     - 17,060
+     - every flop, ``SDFHx*`` after scan replacement
+   * - Clock gates
+     - 76
+     - ``ICGx1``, one for each gated register group
+   * - Inverters at flops
+     - 5,351
+     - inverters fed by a flop, since ASAP7 scan flops have only an inverted output
+   * - Other logic
+     - 37,646
+     - the datapaths and control from synthesis
+   * - Tie cells
+     - 908
+     - constant inputs, most of them at the macros' unused pins
+   * - Clock tree
+     - 2,886
+     - buffers and inverters that drive a clock net, and the tree's dummy loads
+   * - Hold buffers
+     - 14,558
+     - hold repair at FF after clock tree synthesis and global routing
+   * - Port buffers
+     - 833
+     - buffers that the flow puts at input and output ports
+   * - Repair buffers
+     - 5,672
+     - slew, capacitance, wire-length and setup repair
+   * - **Standard cells**
+     - **84,990**
+     - the planned 48,000, corrected
+   * - Taps
+     - 6,887
+     -
+   * - Fill and decap
+     - 46,240 and 76,885
+     - placed after routing; not counted in the utilization
+
+The count classes a cell by its kind, the name that the repair step gave it and the net
+it drives; the classes are checked to add up to the cell counts.
 
 Starting utilization is the area of the standard cells after scan replacement, with
 taps, plus the macros, over the core area, before any repair buffer or clock tree. The
@@ -419,17 +470,30 @@ fixed at RTL freeze.
    :header-rows: 1
 
    * - Item
-     - Area
-   * - Standard cells after scan replacement, with taps (first estimate)
+     - First estimate
+     - Frozen RTL, measured
+   * - Standard cells after scan replacement, with taps
      - 5,500 um\ :sup:`2`
+     - 10,818 um\ :sup:`2` (10,580 of cells with 17,060 scan flops, 239 of taps)
    * - Ten macros of 33.25 x 46.8 um
      - 15,560 um\ :sup:`2`
+     - 15,561 um\ :sup:`2`
    * - Cells and macros
      - 21,060 um\ :sup:`2`
+     - 26,379 um\ :sup:`2`
    * - Core at 52% utilization
      - 40,500 um\ :sup:`2`
+     - 50,718 um\ :sup:`2` (52.01%)
    * - Core at 1.25 : 1
      - 225 x 180 um
+     - 251.802 x 201.420 um
+   * - Standard cells after routing, taps, fill and decap aside
+     -
+     - 13,009 um\ :sup:`2`
+
+The measured column is the floorplan stage's sizing of the synthesized netlist (run
+route-6) and, in the last row, the routed cell area that sign-off reports for the same
+run.
 
 RTL freeze
 ~~~~~~~~~~
