@@ -116,7 +116,7 @@ eco-insert:
 	  test -s $$f || { echo "eco-insert: missing input $$f" >&2; exit 1; }; done
 	mkdir -p $(ECO_INSERT_RESULTS)
 	$(FLOW_ORFS) FLOW_VARIANT=eco_insert run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_insert.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_insert CORNERS=fast URSON_ECO_BUFFER=$(ECO_INSERT_BUFFER) \
+	  RUN_LOG_NAME_STEM=6_eco_insert URSON_ECO_LOG=6_eco_insert CORNERS=fast URSON_ECO_BUFFER=$(ECO_INSERT_BUFFER) \
 	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_final.odb URSON_ECO_OUTPUT=$(ECO_INSERT_RESULTS)/6_1_fill.odb \
 	  URSON_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_INSERT_RESULTS)/6_1_fill.sdc

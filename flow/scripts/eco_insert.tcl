@@ -168,7 +168,42 @@ set drt_args [list -or_seed $::env(OR_SEED) -output_drc $::env(URSON_ECO_OUTPUT)
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$drt_args
+# Detailed routing can stop with DRT-1231, a pin without an access point, on
+# a net that the ECO did not touch, since that net's own wires cover the pin.
+# The wires of each such net are taken up, its guides kept, and routing runs
+# again; those nets are then routed again too, and reported.
+set log_file $::env(LOG_DIR)/$::env(URSON_ECO_LOG).log
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $log_file]
+  if {![catch {detailed_route {*}$drt_args} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 4} {
+    error "ECO insert: detailed routing failed at attempt $attempt: $message"
+  }
+  set stream [open $log_file r]
+  seek $stream $log_start
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "ECO insert: DRT-1231 at attempt $attempt, but the log names no pin"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO insert: DRT-1231 names pin $pin, which the database does not have"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend cleared [$net getName]
+    puts "ECO insert: DRT-1231 at $pin, wires of net [$net getName] taken up, routing again"
+  }
+}
 
 # Fill the sites left beside the buffer
 filler_placement $::env(FILL_CELLS)
@@ -177,7 +212,8 @@ if {![design_is_routed]} {
   error "ECO insert: nets left unrouted"
 }
 
-# Everything but the buffer, fill and the two split nets is as it was
+# Everything but the buffer, fill, the two split nets and the nets taken up
+# after DRT-1231 is as it was
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -204,9 +240,12 @@ foreach net [$block getNets] {
 }
 puts "ECO insert: nets routed again: [llength $rerouted] ([join [lrange $rerouted 0 9] {, }])"
 foreach name $rerouted {
-  if {$name ne [$driver_net getName] && $name ne $new_net_name} {
+  if {$name ne [$driver_net getName] && $name ne $new_net_name && $name ni $cleared} {
     incr changed
   }
+}
+if {[llength $cleared]} {
+  puts "ECO insert: nets taken up after DRT-1231 and routed again: [join $cleared {, }]"
 }
 if {$changed > 0} {
   error "ECO insert: $changed cells or nets changed beyond the buffer and its two nets"
