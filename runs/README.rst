@@ -25,3 +25,6 @@ Records:
 - ``cts-study.rst``: the causes of the clock skew and slew misses, and the tree settings that followed.
 - ``route-3.rst``: a clean checkout to GDS with the new tree settings, the full sign-off run, and route 4.
 - ``route-5.rst``: a clean checkout to GDS, the ECO stage rewritten to Vt swaps after two failures, and the full sign-off runs before and after it.
+- ``route-6.rst``: a whole ``make signoff`` at the head commit from an empty build folder,
+  the worst paths, port registers by side, the cell budget, the ECO's swaps by class, and
+  a routed ECO that adds a cell.

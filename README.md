@@ -10,58 +10,60 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Layout](doc/layout.png)
 
-The routed layout of run route-5 after its ECO stage (RTL commit `cf8a451`), drawn by
-`scripts/layout_picture.py`: box banks along the north and south edges, staging macros
-at the east end, the north-east keep-out outlined. Colours mark the units whose cells kept
-their names (leaf bounds orange-yellow, sequencer and arbiter blue, box-store registers
-green, crossbar yellow, merge pink, quantizer orange, packer purple); light grey is logic
-that flat synthesis left unnamed, buffers of the clock tree and of hold repair among it.
+The routed layout of run route-6 after its ECO stage (RTL commit `cf8a451`), drawn by
+`scripts/layout_picture.py` (route-6's layout is the same as route-5's, DEF for DEF): box
+banks along the north and south edges, staging macros at the east end, the north-east
+keep-out outlined. Colours mark the units whose cells kept their names (leaf bounds
+orange-yellow, sequencer and arbiter blue, box-store registers green, crossbar yellow,
+merge pink, quantizer orange, packer purple); light grey is logic that flat synthesis left
+unnamed, buffers of the clock tree and of hold repair among it.
 
 ## Status
 
-`make signoff` ran from a clean checkout (run route-5: layout stages at commit `451b2ac`,
-ECO stage at `06e6809`, RTL `cf8a451`) through GDS, the ECO stage, `signoff run` and the
-project's scripts. With the pending rows of the earlier misses removed, `signoff run
-signoff/urson_bru.toml --record` passed 28 checks and failed only on its pending `record`
-row, and a further run
-with an empty pending list gave **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-rebuilt, levels and faults have nothing to judge in this block). Setup is +8.0 ps at SS and hold
-+8.8 ps at FF; DRC, LVS, IR drop, gate-level simulation, equivalence and the RTL
-comparison pass. The project's scripts pass on the same layout: floorplan targets, the
-four-state reset check, the shift through all eight chains and the layout report, and
-`make views` wrote and checked the hand-off views from it (at commit `3b9a183`).
+Closed: `make signoff` from a clean checkout with an empty build folder (run route-6) ran
+synthesis to GDS, the ECO stage, `signoff run signoff/urson_bru.toml` with every check,
+the project's scripts and `make views` at commit `673de4d`, and gave **SIGNOFF PASS**
+(29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge in
+this block). The same checkout, brought to commit `223d0f0`, ran `make signoff` again:
+every flow stage was unchanged by content, the ECO stage, GDS, sign-off, scripts and views
+ran again, and sign-off passed again. `signoff run --record` wrote
+[runs/signoff.csv](runs/signoff.csv) from that layout, and
+[signoff/pending](signoff/pending) is empty. Setup is +8.0 ps at SS and hold +8.8 ps at FF
+in both modes; DRC, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison
+and the goal on the frozen die area pass. Route-6 repeats route-5 exactly (the same
+clock-tree database, routing and ECO swaps), so its figures are route-5's.
 
 The RTL is frozen at commit `cf8a451`, and the outline with it: a core of
-251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um²), fixed in
-`flow/config.mk` (see the specification's RTL freeze section). [signoff/pending](signoff/pending)
-is empty.
+251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um², a locked goal), fixed
+in `flow/config.mk` (see the specification's RTL freeze section).
 
 Targets against measured results. Figures come from the runs named (see
-[runs/README.rst](runs/README.rst)); sign-off figures are route-5's, on the layout
-after the ECO stage, and the bench figures come from commit `decfa4e`.
+[runs/README.rst](runs/README.rst) and [runs/route-6.rst](runs/route-6.rst)); sign-off
+figures are route-6's, on the layout after the ECO stage, and the bench figures come from
+commit `decfa4e` (the RTL and bench have not changed since).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-5 sign-off, `06e6809` |
-| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +8.8 ps at FF, both modes | route-5 sign-off, `06e6809` |
-| Placed cells | about 48,000 | 84,990 standard cells after routing (36,184 of them buffers and inverters, mostly hold buffers), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-5, `scripts/layout_report.py` |
+| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-6 sign-off, `673de4d` and `223d0f0` |
+| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +8.8 ps at FF, both modes | route-6 sign-off |
+| Placed cells | about 48,000 planned; corrected to the measured size | 84,990 standard cells after routing (17,060 scan flops, 14,558 hold buffers, 37,646 other logic; the budget by class is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-6, `scripts/layout_report.py` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
-| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen | route-5, `3ae3cff` |
-| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction, on the routed design and in the LEF | route-5, `scripts/check_floorplan.py`, `scripts/check_views.py` |
+| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-6 |
+| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction, on the routed design and in the LEF | route-6, `scripts/check_floorplan.py`, `scripts/check_views.py` |
 | Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | bench `test=workload` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.9% SLVT, 98.9% RVT, 0.2% LVT after recovery (4.3% SLVT, 87.1% RVT before it) | route-5, `scripts/layout_report.py` |
-| TT leakage | reported before and after recovery | 18.6 uW in standard cells after recovery, 51.8 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-5, `scripts/layout_report.py` |
-| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-5 sign-off `ir` |
-| Power | reported | 78.87 mW at TT on the workload | route-5 sign-off `power` |
-| Port-register skew | 5% of the period or 30 ps | 46.2 ps at SS on 823 `clk` port registers (limit 47.1 ps); 15.3 ps on `reg_clk` | route-5 sign-off `clocks` |
-| Clock-pin slew at TT | 60 ps | 47.3 ps | route-5 sign-off `clocks` |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-5 sign-off |
-| Scan | eight chains, every flop | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-5, `scripts/scan_shift.py` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-5 sign-off `coverage` |
-| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-5 sign-off `gatesim` (22 items) |
-| Bench, mutants | bench passes, mutant bars met | 11 runs and the clock-gating run pass; mutants 30 of 30 caught (all modules; 29 by the design's own bench), 20 of 20 (control) | sign-off `bench,mutants`, `decfa4e` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` and checked, with nine planted faults | route-5, `scripts/check_views.py` |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.9% SLVT, 98.9% RVT, 0.2% LVT after recovery (4.3% SLVT, 87.1% RVT before it); recovery moved 10,037 logic cells, 9,939 decap and 6,248 fill cells to RVT | route-6, `scripts/layout_report.py` and the ECO log |
+| TT leakage | reported before and after recovery | 18.6 uW in standard cells after recovery, 51.8 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-6, `scripts/layout_report.py` |
+| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-6 sign-off `ir` |
+| Power | reported | 78.87 mW at TT on the workload | route-6 sign-off `power` |
+| Port-register skew | 5% of the period or 30 ps | 46.3 ps at SS on 823 `clk` port registers (limit 47.1 ps), the earliest a west-side input register; 15.3 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -42.4 to +32.1 ps, east -17.9 to +28.3 ps, south -19.3 to +50.2 ps | route-6 sign-off `clocks`, `scripts/layout_report.py` |
+| Clock-pin slew at TT | 60 ps | 47.2 ps | route-6 sign-off `clocks` |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-6 sign-off |
+| Scan | eight chains, every flop | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-6, `scripts/scan_shift.py` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-6 sign-off `coverage` |
+| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-6 sign-off `gatesim` (22 items) |
+| Bench, mutants | bench passes, mutant bars met | 11 runs and the clock-gating run pass; mutants 30 of 30 caught (all modules; 29 by the design's own bench), 20 of 20 (control) | sign-off `bench,mutants`, `decfa4e`, again in route-6 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` and checked, with nine planted faults | route-6, `scripts/check_views.py` |
 
 ## Using the repository
 
@@ -77,7 +79,8 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 | `make report-place` | synthesis, floorplan, scan replacement and global placement, then the placement report and checks |
 | `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (hours; outside CI) |
 | `make views` | the hand-off views in `build/views/` from the layout after the ECO stage, and their check |
-| `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix and TT leakage |
+| `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix, TT leakage, the cell budget by class and port-register clocks by side |
+| `make eco-insert` | a routed ECO that adds a cell, on a copy of the layout after the ECO stage: one hold buffer, with only its nets routed again, as the flow variant `eco_insert` (not part of `make signoff`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed. A fresh checkout rebuilds from the
@@ -98,16 +101,19 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- The placed count is above the planned 48,000: 63,711 cells from synthesis and 84,990
-  after routing, most of the growth being hold buffers on scan and macro paths.
-- Setup (+8.0 ps) and port-register skew (46.2 ps against 47.1 ps) pass with little
+- Hold buffers are 14,558 of the 84,990 routed standard cells (17%). The planned size is
+  corrected to the measured one in the specification, with the budget by class; where
+  the hold buffers sit, and whether a tree change would save most of them, has not been
+  studied.
+- Setup (+8.0 ps) and port-register skew (46.3 ps against 47.1 ps) pass with little
   margin, and the SRAM's timing view is typical only, so figures on paths that touch a
   macro are estimates.
-- The ECO stage changes only Vt flavors. A routed ECO that adds cells was tried once
-  (run route-5) and its detailed routing failed; the likely cause, extraction in the
-  same session, is fixed, and such an ECO has not been tried again.
+- @ECO_OPEN@
 - Two branch arms are reached only with BANKS = 4, which is not built.
-- The figures come from `make signoff` at commit `06e6809` and `make views` at `3b9a183`.
-  The later commits freeze the outline (the floorplan database is bit-identical) and
-  change documents only. A whole `make signoff` at the latest commit has not been run,
-  and its stage stamps will rebuild it from synthesis, since the flow configuration changed.
+- The stage stamps hash each stage's scripts, the configuration, the RTL and the
+  functional constraints, but not `flow/flow.mk` itself, so a change to a stage's recipe
+  there does not restart that stage; the ECO stage and everything after it run again on
+  every `make signoff`.
+- The figures come from route-6: `make signoff` at `673de4d` from an empty build folder,
+  and again at `223d0f0` in the same checkout. Later commits change the `eco-insert`
+  stage, which `make signoff` does not run, and documents.
