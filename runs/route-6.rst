@@ -1,19 +1,21 @@
 Route 6: a whole make signoff at the head commit, inside the frozen outline
-==========================================================================
+===========================================================================
 
 ``make signoff`` ran from a clean clone with an empty build folder, at commit
 ``673de4d``: synthesis to GDS, the ECO stage, ``signoff run signoff/urson_bru.toml`` with
 every check in both modes and at all three corners, the project's scripts and ``make
 views``. The RTL is the frozen ``cf8a451`` and the outline the frozen one
 (``URSON_FROZEN_CORE``). The same checkout was then brought to commit ``223d0f0``, whose
-changes after ``673de4d`` touch only the layout report, the routed ECO that adds a cell
+changes after ``673de4d`` touch only the layout report and its make target, the routed
+ECO that adds a cell
 (``make eco-insert``, not part of ``make signoff``) and documents, and ``make signoff``
 ran again: every flow stage was reported unchanged by content, the ECO stage and GDS
 were written again, and sign-off, the scripts and the views ran in full.
 
 The run reproduces route 5 exactly: the clock-tree database is bit-identical
 (``4_cts.odb``), global routing gives the same 924,798 um with 0 overflow, detailed
-routing the same 785,041 um with 0 violations, and the ECO stage the same swaps.
+routing the same 785,041 um with 0 violations, the ECO stage the same swaps, and the
+DEF after the ECO stage is the same as route 5's, line for line.
 
 Stages
 ------
@@ -264,4 +266,60 @@ the latest port register, not the sign-off's distance from the mean.
 Routed ECO that adds a cell
 ---------------------------
 
-@ECOINSERT@
+``make eco-insert`` (commit ``36a6099``) ran on a copy of route 6's layout after the ECO
+stage, in a build folder of its own (flow variant ``eco_insert``), beside the main run.
+It puts one hold buffer in front of the endpoint with the least hold slack at FF, on
+sites that fill cells give up, and routes again only the two nets that the buffer splits
+(incremental global route, then ``detailed_route``); a check then requires every other
+cell and every other net's wire length to be as it was.
+
+.. code-block:: text
+
+   ECO insert: 91887 cells and 86818 routed nets recorded
+   ECO insert: least hold slack 8.8 ps at leaf_bounds.leaf_slot[8]$_SDFF_PP0_/D, net _19008_
+   ECO insert: 1 fill cells give way at (43.362, 69.390) um, 0.240 um from the pin
+   ECO insert: buffer eco_hold_buffer_028732 (BUFx2_ASAP7_75t_R) drives net eco_hold_net_028692
+
+The buffer went in and the placement stayed legal. Detailed routing did not stay with the
+two nets. It took pin access for all 215,012 instances (5 minutes) and then worked over
+the whole block at 34 GB, its violation count rising as it went, where the route stage
+had left 0:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 30% with 186 violations.
+       Completing 80% with 378 violations.
+   [ERROR DRT-1231] Pin merge.merge_box\[124\]$_DFF_P_/SE does not have access point
+   ECO insert: DRT-1231 at merge.merge_box\[124\]$_DFF_P_/SE, wires of net net12817 taken up, routing again
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 837 violations.
+   [INFO DRT-0199]   Number of violations = 848.
+   Viol/Layer          M1     M2     M3     V3     M4
+   CutSpcTbl            0      0      0      1      0
+   Metal Spacing      253    576      4      0      0
+   Recheck              0      4      6      0      1
+   Short                0      1      2      0      0
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 831.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin box_store.bank\[6\].request_wdata\[129\]$_DFF_P_/SI does not have access point
+   ECO insert: DRT-1231 at box_store.bank\[6\].request_wdata\[129\]$_DFF_P_/SI, wires of net _13724_ taken up, routing again
+
+The first attempt stopped at DRT-1231 on a scan-enable net that the ECO had not touched,
+as the sign-off's notes on closing describe for ECOs on routed blocks. With that net's
+wires taken up, the second attempt ended its first pass with 848 violations, 829 of
+them metal spacing on M1 and M2, and its next pass brought them only to 831 (14 minutes
+a pass), then stopped at DRT-1231 on a second untouched net (a scan input). Where the
+violations lie was not mapped. The run was stopped there, 72 minutes in, as not converging: no database
+or GDS was written, and ``signoff run -D variant=eco_insert`` was not run.
+
+Outcome: on this block a routed ECO that adds a cell does not stay local. The detailed
+router re-reads the routed block, reports violations that the route stage did not, and
+reworks the whole of it, at the memory and time of a full detailed route; each missing
+access point starts the routing over. The signed-off layout does not need the buffer
+(hold is +8.8 ps at FF), so it keeps the Vt-only ECO stage. What would be tried next:
+route the new nets with every other net's wires held fixed in a routing region around the
+buffer, or destroy every signal wire, keep the guides and route the whole block again
+(about 70 minutes here), which is a full detailed route rather than an ECO.

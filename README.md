@@ -108,7 +108,12 @@ committed files; flow stages restart where the content of their inputs changed.
 - Setup (+8.0 ps) and port-register skew (46.3 ps against 47.1 ps) pass with little
   margin, and the SRAM's timing view is typical only, so figures on paths that touch a
   macro are estimates.
-- @ECO_OPEN@
+- A routed ECO that adds a cell (`make eco-insert`) was tried again on a copy of
+  route-6's layout and did not stay local: detailed routing reworked the whole block
+  (848, then 831 violations in wires it had not touched) and stopped twice at DRT-1231 on
+  untouched scan nets; it was stopped as not converging after 72 minutes (see
+  [runs/route-6.rst](runs/route-6.rst)). The ECO stage of `make signoff` changes only Vt
+  flavors, and a functional or metal-only change would need a full detailed route.
 - Two branch arms are reached only with BANKS = 4, which is not built.
 - The stage stamps hash each stage's scripts, the configuration, the RTL and the
   functional constraints, but not `flow/flow.mk` itself, so a change to a stage's recipe
