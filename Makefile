@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/urson_bru.toml
 
-.PHONY: help lock test bench model-test cases ci early signoff
+.PHONY: help lock test bench model-test cases ci early signoff release
 
 help:
 	@echo "make test        bench, model and sign-off function checks (as CI)"
@@ -12,6 +12,7 @@ help:
 	@echo "make place       the flow through global placement"
 	@echo "make eco         the routed block after the timing ECO and leakage recovery"
 	@echo "make signoff     every result from a clean checkout to GDS, then sign-off"
+	@echo "make release     make signoff with the release bars"
 	@echo "make views       hand-off views of the layout after the ECO, and their check"
 
 # Locked limits
@@ -45,9 +46,12 @@ ci: test report-place early
 
 # Every result from a clean checkout to GDS, then sign-off
 # Every check runs, and the target fails at the end if any of them failed
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff/full
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --routed $(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
@@ -57,6 +61,10 @@ signoff: eco
 	  LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# The same with the release bars, where nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release
 
 # Project checks beside sign-off, each followed by its bad inputs
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -10,4 +10,5 @@ recomputes the boxes of a 4-wide BVH treelet every frame.
    specification
    interface
    integration
+   release
    design_review

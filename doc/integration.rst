@@ -4,18 +4,99 @@ Integration notes
 Urson-BRU is placed once in every ray-tracing core as a flat hard macro. The fetch
 unit feeds it from the west, its nodes go to L1 on the east, and the host reaches its
 registers, clocks, resets and scan from the south. The specification gives the
-outline, the pin table and the clocks, and the interface gives the behaviour at the ports.
+outline, the pin table and the clocks, and the interface gives the behaviour at the
+ports. The figures in these notes come from run route-7 (see the runs table), the
+release layout.
 
 Pins
 ----
 
-``tri_*`` and ``sched_*`` are on the west edge and ``node_*`` on the east edge, both on
-M4. Everything else, clocks and resets included, is on the south edge on M5. Each bus
-is in bit order, and the LEF abstract gives the exact positions. The north-east corner
-of the block carries no cells and no routing on M1 to M4. The top places the
-process and thermal monitor there, at the same spot in every ray-tracing core.
+The die is 256.122 x 205.740 um. Signal pins are on the die edge, each bus in bit
+order, and the LEF abstract gives the exact positions.
 
-.. list-table:: Port budgets, in each direction, against the mean clock arrival
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``tri_*``, ``sched_*``
+     - 366
+     - M4
+   * - East, below the keep-out
+     - ``node_*``
+     - 610
+     - M4
+   * - South
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_*``, ``scan_*``
+     - 94
+     - M5
+
+Signals inside the block route on M1 to M7, and the abstract obstructs each of these
+layers over the whole block. Only two openings are left. Along each pin edge a strip
+0.3 um deep on the pins' layer shows the block's own shapes, so that your router can
+reach each pin from outside the die. At the north-east corner the keep-out is open on
+M1 to M4. M8 and M9 carry only the block's power grid. The abstract shows the M8 straps
+as obstructions and the M9 straps as the supply pins ``VDD`` and ``VSS`` (12 shapes
+each). Keep the top's signals off M8 and M9 over the block, and use them only for power.
+
+The keep-out is 15 x 15 um at the north-east corner of the core. It carries no cells
+and no routing of the block on M1 to M4, and the top places the process and thermal
+monitor there, at the same spot in every ray-tracing core, and reaches it on M1 to M4
+across the north and east edges. Above M4 the keep-out is obstructed like the rest of
+the block.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` are asynchronous, and the block assumes no phase or frequency
+relation between them. You can derive ``reg_clk`` from any source, a division of
+``clk`` included. The block still times ``reg_*`` against ``reg_clk`` at the block's
+pin, so the top must bring ``reg_clk`` to the block as a clock of its own and constrain
+those ports on it at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Insertion delay at SS, mean over the port registers
+   * - ``clk``
+     - ``func``
+     - 941.176 ps (1.0625 GHz)
+     - 463 ps
+   * - ``reg_clk``
+     - ``func``
+     - 4 ns (250 MHz)
+     - 231 ps
+   * - ``clk``, ``reg_clk``
+     - ``shift``
+     - 5 ns (200 MHz)
+     -
+
+The top must constrain:
+
+* both clocks at the periods above or slower, as asynchronous clock groups,
+* each data port within its budget below,
+* ``rst_n`` and ``reg_rst_n`` as asynchronous inputs, free of glitches,
+* ``scan_en`` as a static test signal (see Scan).
+
+The insertion delays come from the sign-off's port-skew check, at SS with the
+constraints' derates. The timing models carry the delays at each corner, and the top's
+clock tree must balance its own registers against them.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, in each direction, measured from the clock
+edge as it arrives at the block's port registers (their mean arrival). The minimum
+delay outside the block is 0 in every case, so the top needs no hold margin of its own
+on these ports.
+
+.. list-table::
    :header-rows: 1
 
    * - Ports
@@ -34,26 +115,26 @@ process and thermal monitor there, at the same spot in every ray-tracing core.
      - ``clk`` or ``reg_clk``
      - 40% of the period
 
-Each port is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. ``rst_n``
-and ``reg_rst_n`` are asynchronous and feed only their reset synchronizers.
-
-Clocks
-------
-
-``clk`` and ``reg_clk`` are asynchronous, and the block assumes no phase or frequency
-relation between them. You can derive ``reg_clk`` from any source, a division of
-``clk`` included. The block still times ``reg_*`` against ``reg_clk`` at the block's pin,
-so the top must constrain those ports on that clock at the boundary. In ``shift`` both
-clocks run at the scan period with ``scan_en`` high. The periods are in the
-specification's Clocks and resets section.
+Each port is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. A stronger
+load or a weaker driver at the top comes out of the budget. The port registers' clock
+arrivals lie within 47.1 ps of their mean on ``clk`` (46.3 ps measured, the earliest a
+west-side input register) and within 15.3 ps on ``reg_clk``.
 
 Resets
 ------
 
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pin. Each feeds only
+a two-flop reset synchronizer in its own domain, and the handshake outputs
+(``tri_ready``, ``sched_ready``, ``node_valid``, ``reg_ack``) are also forced low by their
+domain's raw pin. The path from each reset pin to its synchronizer's first stage is
+bounded at one core period.
+
 Hold each reset low for at least three cycles of its own clock, with that clock
-running, because both resets act through synchronizers. Either reset can be asserted
-at any time, alone or with the other, and released in either order. After power-up or
-any core reset, the core accepts no start until STATUS.core_reset reads 0.
+running, because both resets act through synchronizers. After power-up, assert both
+resets before the first pass. Either reset can then be asserted at any time, alone or
+with the other, and released in either order. After power-up or any core reset, the
+core accepts no start until STATUS.core_reset reads 0. The interface's Resets section
+gives what each reset does to a pass.
 
 Programming a pass
 ------------------
@@ -79,6 +160,115 @@ its Box store section, and offer descriptors without gaps. Such a level runs at 
 parent a cycle plus the drain that the Throughput section gives. A conflict costs
 cycles, which the conflict counters show, but does not change a result.
 
+Scan
+----
+
+Every flop is a scan flop, stitched by location into eight chains, one clock to a chain.
+ASAP7 scan flops have only an inverted output, so the data inverts from flop to flop,
+and a chain as a whole inverts or not as the table shows. Your pattern tool must follow
+that polarity. The netlist in the views is the stitched one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input, output
+     - Clock
+     - Flops
+     - From ``scan_in`` to ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 2,424
+     - not inverted
+   * - 1 to 4
+     - ``scan_in[1..4]``, ``scan_out[1..4]``
+     - ``clk``
+     - 2,425 each
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 2,411
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 2,425
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 100
+     - not inverted
+
+To shift, hold ``rst_n`` and ``reg_rst_n`` high, raise ``scan_en``, and run both clocks
+at 5 ns or slower. ``scan_en`` selects the scan input of every flop and opens every
+clock gate. Chains 0 to 6 need 2,425 shift cycles to load, and chain 7 needs 100, so
+chain 7 can stop early or shift with the others. The scan ports have 40% of the shift
+period outside the block in each direction. Capture runs with ``scan_en`` low at the
+functional clocks, and its paths are the ``func`` mode's.
+
+``scan_en`` is held constant in each mode (at 1 in ``shift`` and at 0 in ``func``), so
+the block times no path from it. Change it only while both clocks are stopped, or allow
+at least one full shift period between its change and the next clock edge.
+
+Power and IR drop
+-----------------
+
+``VDD`` and ``VSS`` reach the block as M9 straps, which are its supply pins. M8 straps
+carry the supply down to the M5 and M6 straps, M1 and M2 carry the rows' follow-pin
+rails, and an M5 grid reaches each macro's M4 pins. The top must connect to every M9
+strap along its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Conditions
+   * - Power
+     - 78.87 mW
+     - TT, on the workload (a full 512-box refit), with the macros' power
+   * - Static IR drop, ``VDD``
+     - 1.16% of the supply
+     - at that power, each macro at 3.5 mW on top of its Liberty power, fed over the
+       M9 pins
+   * - Static IR drop, ``VSS``
+     - 0.89%
+     - as above
+   * - Leakage at TT
+     - 18.6 uW in the standard cells, 1,289 uW in the macros
+     - after leakage recovery; the macros' figure is an estimate from their typical view
+
+The specification allows 3% of static drop per rail. The block was closed against the
+whole of it, as if it were the only level between the supply and its cells. In the
+chip the drop in the top's grid up to the block's M9 pins adds to the block's own, so
+the top must keep its share within 3% - 1.16% = 1.84% on ``VDD`` and 2.11% on ``VSS``,
+or the 3% must be shared out between the levels before the top is closed. The block's
+analysis feeds each M9 strap along its whole length, and bumps at a coarse pitch drop
+more on the thin M9 than that.
+
+SRAM timing view
+----------------
+
+The ten ``fakeram7_64x256`` macros have only a typical view, and the same view serves
+SS and FF. Every timing check derates the macros' cell delays by 10% (late 1.10, early
+0.90) on top of the 5% OCV, in both modes, to cover the missing corners. Figures that
+rest on that view are estimates: the read path and the macro inputs' setup and hold,
+the macros' power and leakage, and the IR drop that their power causes. The macros'
+clock pins are fed about 60 ps before the bank-side registers that drive them, so that
+their inputs meet the macro's 50 ps hold without buffers. A real SRAM with other
+clock-to-output, setup or hold figures needs the block to be timed again.
+
+Vt mix
+------
+
+After timing closed, leakage recovery moved every cell that the slack allowed to RVT.
+Of the 84,990 standard cells (taps, fill and decap excluded), 0.9% are SLVT, 98.9% RVT
+and 0.2% LVT, against the specification's bounds of at most 32% SLVT and at least 30%
+RVT. Flops and clock-tree buffers are RVT.
+
 Hand-off views
 --------------
 
@@ -94,8 +284,9 @@ to see that the check fails on each (``--self-test``).
    * - ``urson_bru.gds``
      - Layout of the block
    * - ``urson_bru.lef``
-     - Abstract: the die as the macro's size, signal pins, supply pins on M9 and
-       obstructions, the keep-out among them on M1 to M4
+     - Abstract: the die as the macro's size, signal pins by side and layer, supply
+       pins on M9, whole-layer obstructions on M1 to M7 with the pin strips and the
+       keep-out open on M1 to M4, and the M8 straps
    * - ``urson_bru_SS.lib``, ``urson_bru_FF.lib``
      - Timing models at SS and FF, each written in an OpenROAD session that loads
        only its own corner
@@ -105,8 +296,10 @@ to see that the check fails on each (``--self-test``).
      - Extracted parasitics, one file to a corner
    * - ``urson_bru_func.sdc``, ``urson_bru_shift.sdc``
      - Constraints of the block by mode
-   * - ``urson_bru_SS_timing.rpt``, ``urson_bru_FF_timing.rpt``
-     - The worst setup and hold paths of each corner, as the model sees them
+   * - ``urson_bru_func_SS_setup.rpt``, ``urson_bru_shift_SS_setup.rpt``,
+       ``urson_bru_func_FF_hold.rpt``, ``urson_bru_shift_FF_hold.rpt``
+     - Setup at SS and hold at FF in each mode, with the mode's constraints as they
+       are, each corner in a session of its own
 
 A session with both corners loaded gives the fast model the slow corner's
 clock-to-output, which hides hold misses at the top, so each model has a session of its
@@ -114,22 +307,56 @@ own, and the check requires every clock-to-output table at FF to lie below its S
 twin. The models are written without the SDC's driving cells: the tool adds an input's
 driving cell to each arc from it (about 25 ps on a clock port), which the top would
 count a second time with its own drivers. The arcs are tables over the input slew.
-The timing reports come from the same sessions and so also have ideal input slews;
-the sign-off reports, with the drivers, are the figures that count.
 
 The parasitics leave 1,841 drivers without a network: the unused read bits of the
 macros (64 a bank macro and 179 of the staging macros) and the outputs of the clock
 tree's load cells, none of which drives a pin.
 
+The timing reports read the mode's SDC as it is, drivers included, with each corner in
+a session of its own. The shift reports read a run-time copy of the kit's sequential
+Liberty in which the clock gate's falling arc has lost its ``when`` condition, because
+with ``scan_en`` held at 1 that condition is always true and the timer would then pass
+no rising edge through the gate. The sign-off command times the gates in the same way.
+The check fails a report whose constraint check shows unconstrained endpoints.
+
 The kit's extraction rules have one process corner, so the two SPEF files are extracted
 with the same rules and differ only in name. The SDC files read the sign-off command's
-``at_mean_arrival`` procedure, which gives the mean clock arrival at the port registers;
-a top without that procedure replaces each use with the latency that the block's SS
-model and SPEF give. Figures that rest on the SRAM's typical-only view are estimates.
+``at_mean_arrival`` procedure, which gives the mean clock arrival at the port registers.
+A top without that procedure must replace each use with the insertion delay in the
+Clocks section, or with the one that the block's model and SPEF give at each corner.
 
-IR drop
--------
+What was run
+------------
 
-The block's IR-drop limit in the specification covers the drop from its M9 supply pins
-to its cells. The drop in the top's grid up to those pins adds to it, so the top must
-budget its share such that the sum stays within the chip's allowance.
+``make signoff`` built the release layout from a clean checkout, and ``signoff run``
+passed every check on it: setup at SS (+8.0 ps) and hold at SS and FF (+8.8 ps at FF)
+in both modes with extracted parasitics and 5% OCV, port budgets and skew, slew,
+capacitance and fanout, clock-domain crossings, equivalence, gate-level simulation on
+the synthesized and final netlists, power, IR drop, DRC and LVS. The project's own
+scripts passed a shift through every chain of the final netlist, a four-state reset
+simulation of the RTL and the check of these views.
+
+The following were not run:
+
+* timing of the block inside a top, flat or with these views,
+* ATPG: no pattern set or fault coverage exists, only the chain shift,
+* IR drop with the top's grid and bumps, and dynamic IR drop,
+* electromigration: the kit gives no current limits,
+* timing at any corner with a real SRAM view,
+* a metal-only or functional ECO on the routed layout (the one tried did not stay
+  local, see Known limits).
+
+Known limits and open items
+---------------------------
+
+* Setup passes by 8.0 ps at SS and the port-register skew by 0.8 ps, so the block has
+  almost no margin for a top that loads its ports more than the budgets assume.
+* The SRAM figures are estimates on a typical-only view, covered by the 10% derate.
+* The block uses 1.16% of the 3% IR allowance on its own. The top's share is what is
+  left (see Power and IR drop).
+* Hold buffers are 14,558 of the 84,990 standard cells (17%).
+* A routed ECO that adds cells does not stay local: detailed routing reworks the whole
+  block. A late functional or metal-only change therefore needs a full detailed route
+  of about 70 minutes and a new sign-off.
+* ``scan_en`` transitions are not timed (see Scan), and no ATPG has been run.
+* Two branch arms of the RTL are reached only with ``BANKS`` = 4, which is not built.

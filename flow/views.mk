@@ -26,7 +26,10 @@ VIEWS_FF_RCX_RULES ?= $(VIEWS_SS_RCX_RULES)
 
 views_cell = urson_bru
 views_facts = $(VIEWS_LOGS)/layout.txt
-views_files = $(addprefix $(VIEWS_OUT)/$(views_cell), .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef _func.sdc _shift.sdc)
+views_reports = $(addprefix $(VIEWS_OUT)/$(views_cell), _func_SS_setup.rpt _func_FF_hold.rpt \
+  _shift_SS_setup.rpt _shift_FF_hold.rpt)
+views_files = $(addprefix $(VIEWS_OUT)/$(views_cell), .gds .lef _SS.lib _FF.lib .v _SS.spef _FF.spef _func.sdc _shift.sdc) \
+  $(views_reports)
 views_inputs = $(wildcard $(VIEWS_ODB))
 
 # Stop with a plain message when an input is missing
@@ -61,7 +64,8 @@ $(VIEWS_OUT)/$(views_cell)_%.sdc: $(FLOW_ROOT)/constraints/urson_bru_%.sdc
 	cp $< $@
 
 # Each session loads the whole routed database, so the sessions run one
-# after another even under make -j: SS and FF SPEF, SS and FF Liberty, LEF.
+# after another even under make -j: SS and FF SPEF, SS and FF Liberty, LEF,
+# then the timing reports.
 
 # Extract each corner's parasitics
 $(VIEWS_OUT)/$(views_cell)_SS.spef: $(views_inputs) $(FLOW_DIR)/scripts/views_spef.tcl
@@ -89,13 +93,41 @@ $(VIEWS_OUT)/$(views_cell)_%.lib:
 	  URSON_VIEWS_LIBS='$(VIEWS_$*_LIBS)' URSON_VIEWS_SPEF=$(VIEWS_OUT)/$(views_cell)_$*.spef \
 	  URSON_VIEWS_SDC=$(FLOW_ROOT)/constraints/urson_bru_func.sdc \
 	  URSON_VIEWS_LIBRARY=$(views_cell)_$* URSON_VIEWS_CELL=$(views_cell) \
-	  URSON_VIEWS_REPORT=$(VIEWS_OUT)/$(views_cell)_$*_timing.rpt \
+	  URSON_VIEWS_REPORT=$(VIEWS_LOGS)/lib_$*_ideal_slew.rpt \
 	  URSON_VIEWS_OUTPUT=$@.partial,views_lib.tcl)
 	mv $@.partial $@
 
-# Write the abstract, with the die and obstructions for the checker
+# Write the abstract, with the layout's die, pins, obstructions and upper
+# supply straps for the checker
 $(VIEWS_OUT)/$(views_cell).lef: $(views_inputs) $(FLOW_DIR)/scripts/views_lef.tcl | $(VIEWS_OUT)/$(views_cell)_FF.lib
 	$(call views_need,$(VIEWS_ODB))
 	$(call views_session,lef,URSON_VIEWS_ODB=$(VIEWS_ODB) URSON_VIEWS_FACTS=$(views_facts) \
 	  URSON_VIEWS_OUTPUT=$@.partial,views_lef.tcl)
+	mv $@.partial $@
+
+# Report setup at SS and hold at FF in each mode, with the SDC's drivers
+views_paths_SS = max
+views_paths_FF = min
+views_report_mode = $(word 1,$(subst _, ,$*))
+views_report_corner = $(word 2,$(subst _, ,$*))
+views_timing_inputs = $(views_inputs) $(FLOW_DIR)/scripts/views_timing.tcl
+
+$(VIEWS_OUT)/$(views_cell)_func_SS_setup.rpt: $(VIEWS_OUT)/$(views_cell)_SS.spef $(FLOW_ROOT)/constraints/urson_bru_func.sdc \
+  $(views_timing_inputs) | $(VIEWS_OUT)/$(views_cell).lef
+$(VIEWS_OUT)/$(views_cell)_func_FF_hold.rpt: $(VIEWS_OUT)/$(views_cell)_FF.spef $(FLOW_ROOT)/constraints/urson_bru_func.sdc \
+  $(views_timing_inputs) | $(VIEWS_OUT)/$(views_cell)_func_SS_setup.rpt
+$(VIEWS_OUT)/$(views_cell)_shift_SS_setup.rpt: $(VIEWS_OUT)/$(views_cell)_SS.spef $(FLOW_ROOT)/constraints/urson_bru_shift.sdc \
+  $(views_timing_inputs) | $(VIEWS_OUT)/$(views_cell)_func_FF_hold.rpt
+$(VIEWS_OUT)/$(views_cell)_shift_FF_hold.rpt: $(VIEWS_OUT)/$(views_cell)_FF.spef $(FLOW_ROOT)/constraints/urson_bru_shift.sdc \
+  $(views_timing_inputs) | $(VIEWS_OUT)/$(views_cell)_shift_SS_setup.rpt
+
+$(VIEWS_OUT)/$(views_cell)_%.rpt:
+	$(call views_need,$(VIEWS_ODB))
+	$(call views_need_setting,VIEWS_$(views_report_corner)_LIBS)
+	$(call views_session,timing_$*,URSON_VIEWS_MODE=$(views_report_mode) URSON_VIEWS_CORNER=$(views_report_corner) \
+	  URSON_VIEWS_PATHS=$(views_paths_$(views_report_corner)) URSON_VIEWS_ODB=$(VIEWS_ODB) \
+	  URSON_VIEWS_LIBS='$(VIEWS_$(views_report_corner)_LIBS)' URSON_VIEWS_SCRATCH=$(VIEWS_LOGS)/liberty \
+	  URSON_VIEWS_SPEF=$(VIEWS_OUT)/$(views_cell)_$(views_report_corner).spef \
+	  URSON_VIEWS_SDC=$(FLOW_ROOT)/constraints/urson_bru_$(views_report_mode).sdc URSON_VIEWS_CELL=$(views_cell) \
+	  URSON_VIEWS_OUTPUT=$@.partial,views_timing.tcl)
 	mv $@.partial $@
