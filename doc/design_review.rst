@@ -6,7 +6,7 @@ plan alone, by working concrete cases through it. Each finding below is a fault 
 with such a case. Rows R1 to R14 come from the first review, which covered normal
 operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
 of the handshakes and resets. The specification already contains each fix. The status column says
-what has been run so far (commit ``decfa4e`` for the bench, run route-6 for the layout
+what has been run so far (commit ``decfa4e`` for the bench, run route-7 for the layout
 and the sign-off after its ECO stage). A row is closed when the run that covers it passes on the signed-off design,
 and a later change to the architecture is reviewed the same way and added here.
 
@@ -28,7 +28,7 @@ and a later change to the architecture is reviewed the same way and added here.
      - Feed the macro clocks about 60 ps before the registers that drive them. Hold
        then needs about -2 ps, and the read path gains 60 ps.
      - sign-off timing at SS and FF after the clock tree (hold)
-     - hold met at SS and FF in run route-6 after the ECO stage (+8.8 ps at FF); the
+     - hold met at SS and FF in run route-7 after the ECO stage (+8.8 ps at FF); the
        one miss before it (-0.4 ps at a staging macro's data pin) was mended by
        clocking that macro about 9 ps earlier
    * - R2
@@ -93,7 +93,7 @@ and a later change to the architecture is reviewed the same way and added here.
        alone move the count by half. The planned size is measured and reported
        against its target.
      - placed-cell count in the runs table
-     - counted in run route-6: 63,711 cells synthesized, 84,990 after routing; the specification gives the budget by class and corrects the planned size to the measured one
+     - counted in run route-7: 63,711 cells synthesized, 84,990 after routing; the specification gives the budget by class and corrects the planned size to the measured one
    * - R9
      - The quantizer read the child registers one cycle after the merge, when they
        already held the next parent's children.
@@ -117,7 +117,7 @@ and a later change to the architecture is reviewed the same way and added here.
        the macros, before repair and clock tree.
      - the floorplan check in CI
      - floorplan check passes at placement in CI and on the routed design of run
-       route-6 (52.01% starting utilization)
+       route-7 (52.01% starting utilization)
    * - R12
      - Sign-off adds 3.5 mW to each macro on top of its Liberty clock power, about
        twice the stated figure.
@@ -125,7 +125,7 @@ and a later change to the architecture is reviewed the same way and added here.
      - No change. The error is on the safe side for IR drop, and the specification
        states it.
      - the sign-off ir check
-     - sign-off ir passes in run route-6 (1.16% on VDD)
+     - sign-off ir passes in run route-7 (1.16% on VDD)
    * - R13
      - With ``node_ready`` low the output register's clock gate stays closed, so a
        core reset alone left ``node_valid`` and the aborted pass's node in place for
@@ -162,7 +162,7 @@ and a later change to the architecture is reviewed the same way and added here.
        outputs are timed as ordinary outputs.
      - test=core_reset, test=reg_reset, sign-off timing at SS and FF after the clock
        tree
-     - bench passes on RTL; sign-off timing passes at SS and FF in run route-6
+     - bench passes on RTL; sign-off timing passes at SS and FF in run route-7
    * - S3
      - A core reset shorter than a ``reg_clk`` period just after a start is missed by
        the register side. With ``reg_clk`` edges at 0, 4, 8 and 12 ns, a start

@@ -63,15 +63,15 @@ those ports on it at the boundary.
    * - Clock
      - Mode
      - Period
-     - Insertion delay at SS, mean over the port registers
+     - Insertion delay, mean over the port registers, SS and FF
    * - ``clk``
      - ``func``
      - 941.176 ps (1.0625 GHz)
-     - 463 ps
+     - 463 ps, 269 ps
    * - ``reg_clk``
      - ``func``
      - 4 ns (250 MHz)
-     - 231 ps
+     - 231 ps, 124 ps
    * - ``clk``, ``reg_clk``
      - ``shift``
      - 5 ns (200 MHz)
@@ -84,8 +84,8 @@ The top must constrain:
 * ``rst_n`` and ``reg_rst_n`` as asynchronous inputs, free of glitches,
 * ``scan_en`` as a static test signal (see Scan).
 
-The insertion delays come from the sign-off's port-skew check, at SS with the
-constraints' derates. The timing models carry the delays at each corner, and the top's
+The insertion delays come from the sign-off's clock check, with the constraints'
+derates. The timing models carry the delays at each corner, and the top's
 clock tree must balance its own registers against them.
 
 Port budgets
@@ -210,8 +210,30 @@ period outside the block in each direction. Capture runs with ``scan_en`` low at
 functional clocks, and its paths are the ``func`` mode's.
 
 ``scan_en`` is held constant in each mode (at 1 in ``shift`` and at 0 in ``func``), so
-the block times no path from it. Change it only while both clocks are stopped, or allow
-at least one full shift period between its change and the next clock edge.
+sign-off times no path from it, and the flow distributed it with a chain of about 80
+slew buffers. ``make probe-scan-enable`` times its change in ``shift`` with its case
+analysis taken off. At SS the farthest scan flop sees a change 3.54 ns after the pin.
+Against the scan port budget of 40% of the period outside the block, setup misses by
+668 ps at SS on ``clk``, and hold misses by 318 ps at SS and 193 ps at FF, because the
+enable reaches the nearest flops before their clock does. On ``reg_clk`` both pass.
+
+.. list-table:: Change of ``scan_en`` against a rising edge of ``clk`` at the pin, 5 ns
+   shift clock
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - Setup, the change at the pin at most this long after the edge
+     - 1.33 ns
+     - 3.13 ns
+   * - Hold, the change at the pin at least this long after the edge
+     - 0.32 ns
+     - 0.19 ns
+
+Change ``scan_en`` only while both clocks are stopped, or inside that window, between
+0.32 ns and 1.33 ns after a rising edge of ``clk`` at the pin. The scan port budget in
+the locked limits does not hold for ``scan_en``.
 
 Power and IR drop
 -----------------
@@ -228,8 +250,9 @@ strap along its length.
      - Value
      - Conditions
    * - Power
-     - 78.87 mW
-     - TT, on the workload (a full 512-box refit), with the macros' power
+     - 78.87 mW, of which 65.0 mW in the macros
+     - TT, on the workload (a full 512-box refit in 2.12 us), the macros at their
+       typical view
    * - Static IR drop, ``VDD``
      - 1.16% of the supply
      - at that power, each macro at 3.5 mW on top of its Liberty power, fed over the
@@ -340,6 +363,8 @@ The following were not run:
 
 * timing of the block inside a top, flat or with these views,
 * ATPG: no pattern set or fault coverage exists, only the chain shift,
+* sign-off timing of a ``scan_en`` change (``make probe-scan-enable`` measures it, see
+  Scan),
 * IR drop with the top's grid and bumps, and dynamic IR drop,
 * electromigration: the kit gives no current limits,
 * timing at any corner with a real SRAM view,
@@ -358,5 +383,9 @@ Known limits and open items
 * A routed ECO that adds cells does not stay local: detailed routing reworks the whole
   block. A late functional or metal-only change therefore needs a full detailed route
   of about 70 minutes and a new sign-off.
-* ``scan_en`` transitions are not timed (see Scan), and no ATPG has been run.
+* ``scan_en`` is not timed by sign-off, and its change misses the scan port budget by
+  668 ps (setup at SS) and 318 ps (hold at SS). It must change inside the window that
+  the Scan section gives, or with the clocks stopped. A timed ``scan_en`` tree needs the
+  flow to time it in ``shift`` and a new layout.
+* No ATPG has been run.
 * Two branch arms of the RTL are reached only with ``BANKS`` = 4, which is not built.

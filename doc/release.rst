@@ -67,4 +67,7 @@ what was not. In short:
 * The block uses 1.16% of the 3% IR allowance, and the top's grid gets the rest.
 * A routed ECO that adds cells does not stay local, so a late change needs a full
   detailed route.
-* No ATPG has been run, and ``scan_en`` transitions are not timed.
+* ``scan_en`` is not timed by sign-off, and its change misses the scan port budget
+  (setup by 668 ps and hold by 318 ps at SS). It must change inside the window that the
+  integration notes give, or with the clocks stopped.
+* No ATPG has been run.
