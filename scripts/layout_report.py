@@ -35,6 +35,8 @@ PATTERNS = {
     "budget": re.compile(r"^budget flops (\d+) scan_flops (\d+) clock_gates (\d+) flop_inverters (\d+) logic (\d+) "
                          r"tie (\d+) clock_tree (\d+) hold_buffers (\d+) port_buffers (\d+) repair_buffers (\d+) "
                          r"taps (\d+) fill (\d+) decap (\d+)$"),
+    "hold_sinks": re.compile(r"^hold_sinks macro (\d+) data (\d+) scan_in (\d+) scan_enable (\d+) clock_gate (\d+) "
+                             r"port (\d+) logic (\d+) mixed (\d+)$"),
     "parasitics": re.compile(r"^parasitics (spef \S+|placement)$"),
     "group": re.compile(r"^group (\S+) clock (\S+) registers (\d+) insertion_ps ([\d.-]+) ([\d.-]+) ([\d.-]+) "
                         r"skew_ps ([\d.-]+) from_clock_mean_ps ([\d.-]+) ([\d.-]+)$"),
@@ -128,6 +130,15 @@ def judge(typical, slow):
         failures.append(f"budget: {budget['taps']} taps and {budget['fill'] + budget['decap']} fill and decap, "
                         f"not {taps} and {fill}")
 
+    # Each hold buffer is classed once by the pins that it leads to
+    sink_names = ["macro", "data", "scan_in", "scan_enable", "clock_gate", "port", "logic", "mixed"]
+    sinks = dict(zip(sink_names, [int(value) for value in single(typical, "hold_sinks")]))
+    print("  hold buffers by the pins they lead to: " + ", ".join(f"{name.replace('_', ' ')} {sinks[name]}"
+                                                               for name in sink_names))
+    figures.update({f"hold_sinks_{name}": count for name, count in sinks.items()})
+    if sum(sinks.values()) != budget["hold_buffers"]:
+        failures.append(f"hold buffers by sink add up to {sum(sinks.values())}, not {budget['hold_buffers']}")
+
     rvt, lvt, slvt, other = [int(value) for value in single(typical, "vt")]
     if other or standard == 0:
         failures.append(f"Vt mix cannot be computed: {other} cells of no known flavour")
@@ -202,8 +213,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/urson_bru_func.sdc", help="constraints for the clock section")
     parser.add_argument("--spef", help="extracted parasitics of a routed database, for the clock section")
     parser.add_argument("--self-test", action="store_true",
-                        help="report with every cell moved to SLVT, without the RVT Liberty, and with one budget "
-                             "class dropped; each must fail")
+                        help="report with every cell moved to SLVT, without the RVT Liberty, with one budget "
+                             "class dropped and with the hold buffers' sink classes dropped; each must fail")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
     parser.add_argument("--work", default="build/checks/layout_report", help="output folder")
     options = parser.parse_args()
@@ -223,7 +234,7 @@ def main():
             raise CheckError(f"parasitics {spef} not found")
         if options.self_test:
             missed = 0
-            cases = ("all_slvt", "no_rvt_liberty", "budget_drop")
+            cases = ("all_slvt", "no_rvt_liberty", "budget_drop", "hold_sinks_drop")
             for case in cases:
                 print(f"layout_report: self-test, {case}")
                 try:

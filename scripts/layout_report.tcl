@@ -148,6 +148,77 @@ foreach inst [$block getInsts] {
 }
 puts "layout_report: budget [join $budget]"
 
+# Where the hold buffers lead: from each hold buffer, walk forward through
+# further hold buffers and combinational cells (at most eight cells deep) to
+# the timing ends, and class the buffer by the kinds of ends that it reaches:
+# one kind, or mixed; logic where the walk stops inside logic
+set sink_classes {macro data scan_in scan_enable clock_gate port logic mixed}
+set hold_sinks [dict create]
+foreach class $sink_classes {
+  dict set hold_sinks $class 0
+}
+set hold_depth 8
+proc hold_end_class {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return macro
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    return [dict get {D data SI scan_in SE scan_enable} $pin]
+  } elseif {[string match ICG* [$master getName]]} {
+    return clock_gate
+  }
+  return ""
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set classes [dict create]
+  set level [list $inst]
+  set seen [dict create]
+  for {set depth 0} {[llength $level] && $depth < $hold_depth} {incr depth} {
+    set next_level {}
+    foreach current $level {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach output [$current getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set net [$output getNet]
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          set class [hold_end_class $sink]
+          if {$class eq ""} {
+            lappend next_level [$sink getInst]
+          } else {
+            dict set classes $class 1
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          dict set classes port 1
+        }
+      }
+    }
+    set level $next_level
+  }
+  if {[llength $level]} {
+    dict set classes logic 1
+  }
+  if {$self_test eq "hold_sinks_drop"} {
+    continue
+  }
+  set ends [dict keys $classes]
+  dict incr hold_sinks [expr {[llength $ends] == 1 ? [lindex $ends 0] : "mixed"}]
+}
+puts "layout_report: hold_sinks [join $hold_sinks]"
+
 # Leakage, once every master in use has its Liberty
 set unlinked {}
 foreach name [dict keys $masters] {
