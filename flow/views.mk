@@ -145,3 +145,14 @@ probe-scan-enable: $(VIEWS_OUT)/$(views_cell)_SS.spef $(VIEWS_OUT)/$(views_cell)
 	$(call probe_scan_enable,SS)
 	$(call probe_scan_enable,FF)
 	grep -h -A5 "group" $(VIEWS_LOGS)/scan_enable_SS.rpt $(VIEWS_LOGS)/scan_enable_FF.rpt
+
+# Probe the clock skew of the paths that hold repair buffered, at FF
+.PHONY: probe-hold
+
+probe-hold: $(VIEWS_OUT)/$(views_cell)_FF.spef
+	$(call views_session,hold_FF,URSON_VIEWS_CORNER=FF \
+	  URSON_VIEWS_ODB=$(VIEWS_ODB) URSON_VIEWS_LIBS='$(VIEWS_FF_LIBS)' \
+	  URSON_VIEWS_SPEF=$(VIEWS_OUT)/$(views_cell)_FF.spef \
+	  URSON_VIEWS_SDC=$(FLOW_ROOT)/constraints/urson_bru_func.sdc \
+	  URSON_VIEWS_OUTPUT=$(VIEWS_LOGS)/hold_FF.rpt,probe_hold.tcl)
+	cat $(VIEWS_LOGS)/hold_FF.rpt
