@@ -351,8 +351,9 @@ Clocks section, or with the one that the block's model and SPEF give at each cor
 What was run
 ------------
 
-``make signoff`` built the release layout from a clean checkout, and ``signoff run``
-passed every check on it: setup at SS (+8.0 ps) and hold at SS and FF (+8.8 ps at FF)
+``make release`` (``make signoff`` with the release bars) built the release layout
+from a clean checkout with an empty build folder, and ``signoff run --release`` passed
+every check on it: setup at SS (+8.0 ps) and hold at SS and FF (+8.8 ps at FF)
 in both modes with extracted parasitics and 5% OCV, port budgets and skew, slew,
 capacitance and fanout, clock-domain crossings, equivalence, gate-level simulation on
 the synthesized and final netlists, power, IR drop, DRC and LVS. The project's own
@@ -379,7 +380,9 @@ Known limits and open items
 * The SRAM figures are estimates on a typical-only view, covered by the 10% derate.
 * The block uses 1.16% of the 3% IR allowance on its own. The top's share is what is
   left (see Power and IR drop).
-* Hold buffers are 14,558 of the 84,990 standard cells (17%).
+* Hold buffers are 14,558 of the 84,990 standard cells (17%), most on flop-to-flop
+  paths between subtrees behind different clock gates, whose clocks the tree builder
+  did not balance (see run route-7). A better-balanced tree has not been tried.
 * A routed ECO that adds cells does not stay local: detailed routing reworks the whole
   block. A late functional or metal-only change therefore needs a full detailed route
   of about 70 minutes and a new sign-off.

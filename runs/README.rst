@@ -28,3 +28,7 @@ Records:
 - ``route-6.rst``: a whole ``make signoff`` at the head commit from an empty build folder,
   the worst paths, port registers by side, the cell budget, the ECO's swaps by class, and
   a routed ECO that adds a cell.
+- ``route-7.rst``: release 1.0, a whole ``make release`` (``make signoff`` with
+  ``--release``) from an empty build folder on a new machine, the hand-off views and
+  their timing reports, the probe of a ``scan_en`` change and where the hold buffers
+  sit.

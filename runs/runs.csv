@@ -14,3 +14,4 @@ route-5,cf8a451,GDS and full sign-off (before the ECO),+4.8,0.0,-0.4,0,0,"84,990
 route-5-eco,cf8a451,ECO stage (Vt swaps) and full sign-off,+8.0,0.0,+8.8,0,0,"84,990","13,009",251.8 x 201.4,52.01% at the floorplan
 route-6,cf8a451,"clean checkout to GDS, ECO stage (Vt swaps) and full sign-off",+8.0,0.0,+8.8,0,0,"84,990","13,009",251.8 x 201.4,52.01% at the floorplan
 route-6-eco-insert,cf8a451,"one hold buffer on a copy of the routed layout; detailed route stopped after 72 min, not converging (831 violations)",,,,,831,"84,991",,251.8 x 201.4,
+route-7,cf8a451,"make release from an empty build folder: GDS, ECO stage (Vt swaps), sign-off with --release, scripts and hand-off views",+8.0,0.0,+8.8,0,0,"84,990","13,009",251.8 x 201.4,52.01% at the floorplan

@@ -10,60 +10,73 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Layout](doc/layout.png)
 
-The routed layout of run route-6 after its ECO stage (RTL commit `cf8a451`), drawn by
-`scripts/layout_picture.py` (route-6's layout is the same as route-5's, DEF for DEF): box
-banks along the north and south edges, staging macros at the east end, the north-east
-keep-out outlined. Colours mark the units whose cells kept their names (leaf bounds
+The routed layout of release 1.0 (run route-7 at commit `ee75354`, RTL commit `cf8a451`)
+after its ECO stage, drawn by `scripts/layout_picture.py`. Route-7 reproduces route-6's
+figures exactly (the same wire lengths, ECO swaps and sign-off figures). Box banks stand
+along the north and south edges, the staging macros at the east end, and the north-east
+keep-out is outlined. Colours mark the units whose cells kept their names (leaf bounds
 orange-yellow, sequencer and arbiter blue, box-store registers green, crossbar yellow,
-merge pink, quantizer orange, packer purple); light grey is logic that flat synthesis left
-unnamed, buffers of the clock tree and of hold repair among it.
+merge pink, quantizer orange, packer purple). Light grey is logic that flat synthesis
+left unnamed, buffers of the clock tree and of hold repair among it.
+
+## Release 1.0
+
+Release 1.0 is commit `ee75354`. At that commit `make release`, which is `make signoff`
+with `signoff run signoff/urson_bru.toml --release`, ran in a clean clone with an empty
+build folder on a new machine and gave **SIGNOFF PASS** with the release bars: every
+check passed or had nothing to judge, `signoff/pending` is empty, and the design's own
+testbench met the mutant and coverage bars without the extra clock-gating bench. The
+`record` check held every figure of [runs/signoff.csv](runs/signoff.csv) within its 2%.
+The floorplan check, the project's scripts and the hand-off views (`make views`, checked
+by `scripts/check_views.py` with 23 planted faults) passed in the same run, and the
+target ended with exit status 0. The clock-tree database and the layout after the ECO
+stage are bit-identical to those of an earlier whole `make signoff` at `73fd16e`. See
+[runs/route-7.rst](runs/route-7.rst), [doc/release.rst](doc/release.rst) and, for the
+integrator, [doc/integration.rst](doc/integration.rst). Later commits add a hold-buffer
+section to the layout report and a hold probe, and change run records and documents;
+they change neither the design, the flow stages, the constraints nor the sign-off
+configuration.
 
 ## Status
 
-Closed: `make signoff` from a clean checkout with an empty build folder (run route-6) ran
-synthesis to GDS, the ECO stage, `signoff run signoff/urson_bru.toml` with every check,
-the project's scripts and `make views` at commit `673de4d`, and gave **SIGNOFF PASS**
-(29 checks passed; frozen, antenna, rebuilt, levels and faults have nothing to judge in
-this block). The same checkout, brought to commit `223d0f0`, ran `make signoff` again:
-every flow stage was unchanged by content, the ECO stage, GDS, sign-off, scripts and views
-ran again, and sign-off passed again. `signoff run --record` wrote
-[runs/signoff.csv](runs/signoff.csv) from that layout, and
-[signoff/pending](signoff/pending) is empty. Setup is +8.0 ps at SS and hold +8.8 ps at FF
-in both modes; DRC, LVS, IR drop, gate-level simulation, equivalence, the RTL comparison
-and the goal on the frozen die area pass. Route-6 repeats route-5 exactly (the same
-clock-tree database, routing and ECO swaps), so its figures are route-5's.
+Closed: the block at 1.0625 GHz at SS inside the frozen outline, signed off by
+`signoff` (SIGNOFF PASS, also with `--release`), with the hand-off views. Setup is
++8.0 ps at SS and hold +8.8 ps at FF in both modes; DRC, LVS, IR drop, gate-level
+simulation, equivalence, the RTL comparison and the goal on the frozen die area pass.
 
 The RTL is frozen at commit `cf8a451`, and the outline with it: a core of
 251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um², a locked goal), fixed
 in `flow/config.mk` (see the specification's RTL freeze section).
 
-Targets against measured results. Figures come from the runs named (see
-[runs/README.rst](runs/README.rst) and [runs/route-6.rst](runs/route-6.rst)); sign-off
-figures are route-6's, on the layout after the ECO stage, and the bench figures come from
-commit `decfa4e` (the RTL and bench have not changed since).
+Open: see the open items below and the integration notes' Known limits section.
 
-| Target | Specification | Measured | Run, commit |
+Targets against measured results. Figures come from run route-7 at `ee75354` (see
+[runs/README.rst](runs/README.rst) and [runs/route-7.rst](runs/route-7.rst)), on the
+layout after the ECO stage. The bench figures come from the same sign-off run (the RTL
+and bench have not changed since commit `decfa4e`).
+
+| Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-6 sign-off, `673de4d` and `223d0f0` |
-| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +8.8 ps at FF, both modes | route-6 sign-off |
-| Placed cells | about 48,000 planned; corrected to the measured size | 84,990 standard cells after routing (17,060 scan flops, 14,558 hold buffers, 37,646 other logic; the budget by class is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-6, `scripts/layout_report.py` |
+| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-7 sign-off `slack` |
+| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +8.8 ps at FF, both modes | route-7 sign-off `slack` |
+| Placed cells | about 48,000 planned; corrected to the measured size | 84,990 standard cells after routing (17,060 scan flops, 14,558 hold buffers, 37,646 other logic; the budget by class is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-7, `scripts/layout_report.py` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
-| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-6 |
-| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction, on the routed design and in the LEF | route-6, `scripts/check_floorplan.py`, `scripts/check_views.py` |
-| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | bench `test=workload` |
+| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-7 sign-off `goals` |
+| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction on the routed design; open on M1-M4 and obstructed above in the LEF | route-7, `scripts/check_floorplan.py`, `scripts/check_views.py` |
+| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | route-7 sign-off `goals`, bench `test=workload` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.9% SLVT, 98.9% RVT, 0.2% LVT after recovery (4.3% SLVT, 87.1% RVT before it); recovery moved 10,037 logic cells, 9,939 decap and 6,248 fill cells to RVT | route-6, `scripts/layout_report.py` and the ECO log |
-| TT leakage | reported before and after recovery | 18.6 uW in standard cells after recovery, 51.8 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-6, `scripts/layout_report.py` |
-| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-6 sign-off `ir` |
-| Power | reported | 78.87 mW at TT on the workload | route-6 sign-off `power` |
-| Port-register skew | 5% of the period or 30 ps | 46.3 ps at SS on 823 `clk` port registers (limit 47.1 ps), the earliest a west-side input register; 15.3 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -42.4 to +32.1 ps, east -17.9 to +28.3 ps, south -19.3 to +50.2 ps | route-6 sign-off `clocks`, `scripts/layout_report.py` |
-| Clock-pin slew at TT | 60 ps | 47.2 ps | route-6 sign-off `clocks` |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-6 sign-off |
-| Scan | eight chains, every flop | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-6, `scripts/scan_shift.py` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-6 sign-off `coverage` |
-| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-6 sign-off `gatesim` (22 items) |
-| Bench, mutants | bench passes, mutant bars met | 11 runs and the clock-gating run pass; mutants 30 of 30 caught (all modules; 29 by the design's own bench), 20 of 20 (control) | sign-off `bench,mutants`, `decfa4e`, again in route-6 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` and checked, with nine planted faults | route-6, `scripts/check_views.py` |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.9% SLVT, 98.9% RVT, 0.2% LVT after recovery (4.3% SLVT, 87.1% RVT before it); recovery moved 10,037 logic cells, 9,939 decap and 6,248 fill cells to RVT | route-7, `scripts/layout_report.py` and the ECO log |
+| TT leakage | reported before and after recovery | 18.6 uW in standard cells after recovery, 51.8 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-7, `scripts/layout_report.py` |
+| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-7 sign-off `ir` |
+| Power | reported | 78.87 mW at TT on the workload, 65.0 mW of it in the macros | route-7 sign-off `power` |
+| Port-register skew | 5% of the period or 30 ps | 46.3 ps at SS on 823 `clk` port registers (limit 47.1 ps), the earliest a west-side input register; 15.3 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -42.4 to +32.1 ps, east -17.9 to +28.3 ps, south -19.3 to +50.2 ps | route-7 sign-off `clocks`, `scripts/layout_report.py` |
+| Clock-pin slew at TT | 60 ps | 47.2 ps | route-7 sign-off `clocks` |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-7 sign-off |
+| Scan | eight chains, every flop | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-7, `scripts/scan_shift.py` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches by the design's own bench (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-7 sign-off `coverage` |
+| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-7 sign-off `gatesim` (22 items) |
+| Bench, mutants | bench passes, mutant bars met, by the design's own bench at a release | 11 runs and the clock-gating run pass; mutants 30 of 30 caught over all modules (29 by the design's own bench, 96.7%), 20 of 20 in control logic | route-7 sign-off `bench`, `mutants` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports | written by `make views` and checked against the layout, with 23 planted faults | route-7, `scripts/check_views.py` |
 
 ## Using the repository
 
@@ -77,9 +90,12 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 | `make ci` | the test command: model tests, bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make test` | the function part of `make ci` alone |
 | `make report-place` | synthesis, floorplan, scan replacement and global placement, then the placement report and checks |
-| `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (hours; outside CI) |
-| `make views` | the hand-off views in `build/views/` from the layout after the ECO stage, and their check |
-| `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix, TT leakage, the cell budget by class and port-register clocks by side |
+| `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (about 2.5 hours on 8 threads, 34 GB; outside CI) |
+| `make release` | `make signoff` with the release bars (`signoff run --release`), into `build/signoff/release/` |
+| `make views` | the hand-off views in `build/views/` from the layout after the ECO stage (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC, setup and hold reports by mode), and their check |
+| `make probe-scan-enable` | times a change of `scan_en` in `shift`, which neither mode times, at SS and FF (a report in `build/views_logs/`, not a check) |
+| `make probe-hold` | the worst FF hold path to each end that passes through a hold buffer, by kind of end, with the hold time and the separation of capture and launch clocks (a report in `build/views_logs/`, not a check) |
+| `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix, TT leakage, the cell budget by class, the hold buffers by the ends they lead to, and port-register clocks by side |
 | `make eco-insert` | a routed ECO that adds a cell, on a copy of the layout after the ECO stage: one hold buffer, with only its nets routed again, as the flow variant `eco_insert` (not part of `make signoff`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -96,29 +112,43 @@ committed files; flow stages restart where the content of their inputs changed.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings and the project's floorplan, I/O, power-grid, scan and report hooks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, review table and integration notes |
+| `doc/` | specification, interface, integration notes, release notes and the review table |
 | `runs/` | runs table and run records |
 
 ## Open items
 
-- Hold buffers are 14,558 of the 84,990 routed standard cells (17%). The planned size is
-  corrected to the measured one in the specification, with the budget by class; where
-  the hold buffers sit, and whether a tree change would save most of them, has not been
-  studied.
 - Setup (+8.0 ps) and port-register skew (46.3 ps against 47.1 ps) pass with little
   margin, and the SRAM's timing view is typical only, so figures on paths that touch a
   macro are estimates.
-- A routed ECO that adds a cell (`make eco-insert`) was tried again on a copy of
-  route-6's layout and did not stay local: detailed routing reworked the whole block
-  (848, then 831 violations in wires it had not touched) and stopped twice at DRT-1231 on
-  untouched scan nets; it was stopped as not converging after 72 minutes (see
+- The block uses 1.16% of the 3% static IR allowance on its own; the top's grid up to
+  the M9 pins must stay within the rest, or the allowance must be shared out between
+  the levels.
+- Hold buffers are 14,558 of the 84,990 routed standard cells (17%). The planned size is
+  corrected to the measured one in the specification, with the budget by class. The
+  layout report and `make probe-hold` place them (route-7): 10,751 lead to flop data
+  pins, 1,377 to scan-in, 509 to SRAM inputs (the view's 50 ps hold time) and 1,921 to
+  several kinds; 6,309 of the 6,357 buffered data ends launched from a register or macro
+  have their capture clock 20 ps or more after the launch clock at FF (8 ps of it the
+  hold uncertainty), between subtrees behind different clock gates that the tree builder
+  did not balance. A tree that balances the gated subtrees, or a smaller repair margin,
+  has not been run, so what it would save is not known.
+- A routed ECO that adds a cell (`make eco-insert`) was tried on a copy of route-6's
+  layout and did not stay local: detailed routing reworked the whole block (848, then
+  831 violations in wires it had not touched) and stopped twice at DRT-1231 on untouched
+  scan nets; it was stopped as not converging after 72 minutes (see
   [runs/route-6.rst](runs/route-6.rst)). The ECO stage of `make signoff` changes only Vt
   flavors, and a functional or metal-only change would need a full detailed route.
+- `scan_en` is held constant in both modes, so sign-off does not time its change, and
+  the flow distributed it with a chain of about 80 slew buffers. `make probe-scan-enable`
+  times the change in `shift`: against the 40% scan port budget, setup misses by 668 ps
+  at SS and hold by 318 ps at SS and 193 ps at FF. The integration notes give the window
+  in which `scan_en` may change (0.32 to 1.33 ns after a `clk` edge at the pin, 5 ns shift
+  clock) or say to stop the clocks. A timed tree needs the flow to time `scan_en` in
+  `shift` and a new layout.
+- No ATPG has been run (only the chain shift).
 - Two branch arms are reached only with BANKS = 4, which is not built.
 - The stage stamps hash each stage's scripts, the configuration, the RTL and the
   functional constraints, but not `flow/flow.mk` itself, so a change to a stage's recipe
   there does not restart that stage; the ECO stage and everything after it run again on
   every `make signoff`.
-- The figures come from route-6: `make signoff` at `673de4d` from an empty build folder,
-  and again at `223d0f0` in the same checkout. Later commits change the `eco-insert`
-  stage, which `make signoff` does not run, and documents.
+- The figures come from route-7: `make release` at `ee75354` from an empty build folder.
