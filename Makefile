@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/urson_bru.toml
 
-.PHONY: help lock test bench model-test cases ci early signoff release
+.PHONY: help lock test bench model-test stamps-test cases ci early signoff release
 
 help:
 	@echo "make test        bench, model and sign-off function checks (as CI)"
@@ -26,11 +26,15 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Stage stamps on a copy of their inputs in a temporary folder
+stamps-test:
+	$(PYTHON) flow/scripts/stage_stamps.py --self-test --root . --config flow/config.mk --rtl rtl
+
 # Testbench on RTL
 bench:
 	bash scripts/run_bench.sh
 
-test: model-test bench
+test: stamps-test model-test bench
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
