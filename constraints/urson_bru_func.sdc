@@ -13,6 +13,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable held off in functional mode
+# scan_en is 0 whenever the block runs at speed: in use, and in the capture
+# cycles of a scan test. Its change is timed in the shift mode, at the
+# tester's clock, within the scan port budget.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

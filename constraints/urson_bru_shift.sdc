@@ -12,8 +12,12 @@ create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable held on for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is timed in this mode
+# A tester or a top-level scan controller drives scan_en like any other scan
+# port, so no case analysis holds it: its change is timed to every scan flop's
+# SE pin and every clock gate's test pin, within the scan port budget below.
+# It is 1 for the whole shift, and 0 in the capture cycles between shifts,
+# whose paths the functional mode times at speed.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -52,11 +56,20 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $port_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
-# Scan enable, which reaches both domains
+# Scan enable, which reaches the scan flops and clock gates of both domains
+# Its change is set up against each clock's own registers, with that clock's
+# port budget from the mean clock arrival at its registers.
 set_input_delay {*}$core_clock -max $port_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$register_clock -max $port_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
+
+# The change of scan_en that is set up against one clock launches no path to
+# the other clock's registers and clock gates: the two clocks stay
+# asynchronous during shift (see the crossings below), and each clock's
+# registers are timed against the input delay on their own clock.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # Raw resets, each into its own reset synchronizer
 set_input_delay {*}$core_clock 0 [get_ports rst_n]

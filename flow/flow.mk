@@ -54,11 +54,25 @@ floorplan-check-test: place
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_ROOT)/$(FLOW_CONFIG) \
 	  --self-test $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
 
-# Scan chains are stitched at the start of placement repair, and the clock
-# tree step repairs timing once the constraints are read on the built tree
+# Scan chains are stitched and the scan enable tree is built at the start of
+# placement repair, and the clock tree step repairs timing once the
+# constraints are read on the built tree. Then the scan enable's hold at FF is
+# met at the root of its tree in the shift mode, from the tree step's own
+# database to the stage's result, and its setup at SS is reported.
+SCAN_ENABLE_SCRIPT = $(FLOW_DIR)/scripts/scan_enable_hold.tcl
+SCAN_ENABLE_HOLD_MARGIN ?= 40
+SCAN_ENABLE_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+
 cts: place
 	$(FLOW_STAMPS) prepare
 	$(FLOW_ORFS) cts
+	$(FLOW_ORFS) run RUN_SCRIPT=$(SCAN_ENABLE_SCRIPT) RUN_LOG_NAME_STEM=4_2_scan_enable_hold CORNERS=fast \
+	  URSON_SE_PASS=hold URSON_SE_HOLD_MARGIN=$(SCAN_ENABLE_HOLD_MARGIN) URSON_SE_DELAY_CELL=$(SCAN_ENABLE_DELAY_CELL) \
+	  URSON_SHIFT_SDC=$(FLOW_ROOT)/constraints/urson_bru_shift.sdc \
+	  URSON_SE_INPUT=$(FLOW_RESULTS)/4_1_cts.odb URSON_SE_OUTPUT=$(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(SCAN_ENABLE_SCRIPT) RUN_LOG_NAME_STEM=4_3_scan_enable_setup CORNERS=slow \
+	  URSON_SE_PASS=report URSON_SHIFT_SDC=$(FLOW_ROOT)/constraints/urson_bru_shift.sdc \
+	  URSON_SE_INPUT=$(FLOW_RESULTS)/4_cts.odb
 	$(FLOW_STAMPS) record
 
 route: cts

@@ -132,20 +132,6 @@ $(VIEWS_OUT)/$(views_cell)_%.rpt:
 	  URSON_VIEWS_OUTPUT=$@.partial,views_timing.tcl)
 	mv $@.partial $@
 
-# Probe the change of scan_en in shift, which neither mode times
-.PHONY: probe-scan-enable
-
-probe_scan_enable = $(call views_session,scan_enable_$(1),URSON_VIEWS_CORNER=$(1) \
-  URSON_VIEWS_ODB=$(VIEWS_ODB) URSON_VIEWS_LIBS='$(VIEWS_$(1)_LIBS)' \
-  URSON_VIEWS_SPEF=$(VIEWS_OUT)/$(views_cell)_$(1).spef \
-  URSON_VIEWS_SDC=$(FLOW_ROOT)/constraints/urson_bru_shift.sdc \
-  URSON_VIEWS_OUTPUT=$(VIEWS_LOGS)/scan_enable_$(1).rpt,probe_scan_enable.tcl)
-
-probe-scan-enable: $(VIEWS_OUT)/$(views_cell)_SS.spef $(VIEWS_OUT)/$(views_cell)_FF.spef
-	$(call probe_scan_enable,SS)
-	$(call probe_scan_enable,FF)
-	grep -h -A5 "group" $(VIEWS_LOGS)/scan_enable_SS.rpt $(VIEWS_LOGS)/scan_enable_FF.rpt
-
 # Probe the clock skew of the paths that hold repair buffered, at FF
 .PHONY: probe-hold
 

@@ -291,8 +291,12 @@ foreach entry $ordered {
 }
 close $chain_file
 
-# Let placement repair buffer the scan enable
-# Both modes hold scan_en constant, which hides its 17,000 loads from repair.
-# It is never timed, so it only needs its slew and load limits met.
+# Distribute the scan enable as a tree built from the placement of its sinks
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# Let placement repair check the tree's slew and load
+# The functional constraints hold scan_en at 0, which would hide the tree
+# from repair. Its change is timed in the shift mode, which the step after the
+# clock tree reads, so the flow's functional constraints leave it untimed.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

@@ -7,10 +7,10 @@ set check [dict get {max setup min hold} $side]
 
 # Mend the clock gates' falling arc in copies of the Liberty
 # The kit puts the condition "ENA + !ENA * SE" on the falling arc from CLK to
-# GCLK. With scan_en held at 1 in shift mode the condition is true, and the
-# timer then disables the unconditional rising arc, which leaves every gated
-# register without a clock edge. The condition is removed in a copy, as the
-# sign-off command does.
+# GCLK. Where ENA or SE is held at 1 the condition is true, and the timer then
+# disables the unconditional rising arc, which leaves every gated register
+# without a clock edge. The condition is removed in a copy, as the sign-off
+# command does.
 set mended_folder $::env(URSON_VIEWS_SCRATCH)
 file mkdir $mended_folder
 set libraries {}
