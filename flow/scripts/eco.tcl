@@ -133,8 +133,17 @@ if {$pass eq "hold"} {
     incr rounds
     set path_end [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0]
     set endpoint [get_full_name [get_property $path_end endpoint]]
-    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]]
     set slack [get_property $path_end slack]
+    # An end at an output port belongs to no instance of the block
+    set inst NULL
+    set cells [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {[llength $cells] == 1} {
+      set inst [$block findInst [get_full_name $cells]]
+    }
+    if {$inst eq "NULL"} {
+      puts [format "Hold: %.1f ps at %s, a port, left for sign-off" $slack $endpoint]
+      break
+    }
     if {![[$inst getMaster] isBlock]} {
       puts [format "Hold: %.1f ps at %s, not a macro pin, left for sign-off" $slack $endpoint]
       break

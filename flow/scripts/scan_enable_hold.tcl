@@ -93,7 +93,7 @@ proc lengthen_trunk {index} {
   set location [$root getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net

@@ -81,7 +81,9 @@ proc scan_enable_tree::buffer {name master_name point} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net's name differs from the buffer's: a SPEF node name net:N would
+  # otherwise read as the buffer's pin N, and the net would lose its parasitics
+  set net [odb::dbNet_create $block "${name}_net"]
   [$inst findITerm Y] connect $net
   return $inst
 }
