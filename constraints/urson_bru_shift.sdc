@@ -64,12 +64,18 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$register_clock -max $port_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
 
-# The change of scan_en that is set up against one clock launches no path to
-# the other clock's registers and clock gates: the two clocks stay
-# asynchronous during shift (see the crossings below), and each clock's
-# registers are timed against the input delay on their own clock.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Each clock's registers and clock gates are timed against the input delay on
+# their own clock. The same change, set up against the other clock, crosses
+# between the two clocks, which stay asynchronous during shift (see the
+# crossings below): it is bounded at one shift period from that clock's edge,
+# with no hold check, like the other crossings.
+set shift_bound 5000
+set_max_delay $shift_bound -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] \
+  -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay $shift_bound -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 
 # Raw resets, each into its own reset synchronizer
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
