@@ -5,7 +5,8 @@ The plan of Urson-BRU was reviewed before design work, from the requirements and
 plan alone, by working concrete cases through it. Each finding below is a fault shown
 with such a case. Rows R1 to R14 come from the first review, which covered normal
 operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
-of the handshakes and resets. The specification already contains each fix. The status column says
+of the handshakes and resets. Row I1 comes from the implementation of release 1.0,
+whose scan enable missed its port budget. The specification already contains each fix. The status column says
 what has been run so far (commit ``decfa4e`` for the bench, run route-7 for the layout
 and the sign-off after its ECO stage). A row is closed when the run that covers it passes on the signed-off design,
 and a later change to the architecture is reviewed the same way and added here.
@@ -175,3 +176,17 @@ and a later change to the architecture is reviewed the same way and added here.
        start until it has seen them low.
      - test=core_reset (short core reset just after a start)
      - bench passes on RTL
+   * - I1
+     - Release 1.0 held ``scan_en`` by case analysis in both modes, so no check timed
+       its change, and placement repair spread it through a chain of slew buffers
+       (77 deep on ``clk``). Against the 40% scan port budget its change missed setup
+       by 668.5 ps at SS and hold by 317.9 ps at SS and 192.8 ps at FF.
+     - serious
+     - Time ``scan_en`` in ``shift`` at the scan port budget on each clock, and
+       distribute it with a balanced tree built from the placement of its sinks, with
+       its hold met at the root.
+     - sign-off timing of ``shift`` (setup at SS, hold at FF) at every SE pin and clock
+       gate test pin
+     - sign-off passes on run route-8's layout with ``--release``: setup +2,106 ps at
+       SS and hold +81.2 ps at FF on the ``scan_en`` paths; closed once the release run
+       from an empty build folder passes

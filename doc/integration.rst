@@ -5,8 +5,9 @@ Urson-BRU is placed once in every ray-tracing core as a flat hard macro. The fet
 unit feeds it from the west, its nodes go to L1 on the east, and the host reaches its
 registers, clocks, resets and scan from the south. The specification gives the
 outline, the pin table and the clocks, and the interface gives the behaviour at the
-ports. The figures in these notes come from run route-7 (see the runs table), the
-release layout.
+ports. The figures in these notes come from run route-8 (see the runs table), the
+layout with ``scan_en`` timed in ``shift``, signed off at the commit that its record
+names. Release 1.0 (run route-7) is described in the release notes.
 
 Pins
 ----
@@ -67,11 +68,11 @@ those ports on it at the boundary.
    * - ``clk``
      - ``func``
      - 941.176 ps (1.0625 GHz)
-     - 463 ps, 269 ps
+     - 460 ps, 268 ps
    * - ``reg_clk``
      - ``func``
      - 4 ns (250 MHz)
-     - 231 ps, 124 ps
+     - 233 ps, 125 ps
    * - ``clk``, ``reg_clk``
      - ``shift``
      - 5 ns (200 MHz)
@@ -82,7 +83,7 @@ The top must constrain:
 * both clocks at the periods above or slower, as asynchronous clock groups,
 * each data port within its budget below,
 * ``rst_n`` and ``reg_rst_n`` as asynchronous inputs, free of glitches,
-* ``scan_en`` as a static test signal (see Scan).
+* ``scan_en`` within the scan port budget on each clock (see Scan).
 
 The insertion delays come from the sign-off's clock check, with the constraints'
 derates. The timing models carry the delays at each corner, and the top's
@@ -117,8 +118,8 @@ on these ports.
 
 Each port is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. A stronger
 load or a weaker driver at the top comes out of the budget. The port registers' clock
-arrivals lie within 47.1 ps of their mean on ``clk`` (46.3 ps measured, the earliest a
-west-side input register) and within 15.3 ps on ``reg_clk``.
+arrivals lie within 47.1 ps of their mean on ``clk`` (19.0 ps measured at SS, the
+latest the packer's ``node_accepted`` register) and within 20.8 ps on ``reg_clk``.
 
 Resets
 ------
@@ -209,31 +210,19 @@ chain 7 can stop early or shift with the others. The scan ports have 40% of the 
 period outside the block in each direction. Capture runs with ``scan_en`` low at the
 functional clocks, and its paths are the ``func`` mode's.
 
-``scan_en`` is held constant in each mode (at 1 in ``shift`` and at 0 in ``func``), so
-sign-off times no path from it, and the flow distributed it with a chain of about 80
-slew buffers. ``make probe-scan-enable`` times its change in ``shift`` with its case
-analysis taken off. At SS the farthest scan flop sees a change 3.54 ns after the pin.
-Against the scan port budget of 40% of the period outside the block, setup misses by
-668 ps at SS on ``clk``, and hold misses by 318 ps at SS and 193 ps at FF, because the
-enable reaches the nearest flops before their clock does. On ``reg_clk`` both pass.
-
-.. list-table:: Change of ``scan_en`` against a rising edge of ``clk`` at the pin, 5 ns
-   shift clock
-   :header-rows: 1
-
-   * - Check
-     - SS
-     - FF
-   * - Setup, the change at the pin at most this long after the edge
-     - 1.33 ns
-     - 3.13 ns
-   * - Hold, the change at the pin at least this long after the edge
-     - 0.32 ns
-     - 0.19 ns
-
-Change ``scan_en`` only while both clocks are stopped, or inside that window, between
-0.32 ns and 1.33 ns after a rising edge of ``clk`` at the pin. The scan port budget in
-the locked limits does not hold for ``scan_en``.
+``scan_en`` is a scan port like the others, with the same budget: its change may come
+up to 40% of the shift period (2.0 ns at 5 ns) after the mean clock arrival at the
+registers of each clock, and no earlier than that mean arrival. The ``shift`` mode
+times it so, at every SE pin of a scan flop and every test pin of a clock gate, setup
+at SS and hold at FF; the ``func`` mode holds it at 0, since it is low whenever the
+block runs at speed, in use and in the capture cycles of a test. The block distributes
+it with a buffer tree built from the placement of its 17,136 sinks: a port buffer and
+586 buffers in five levels, at most eight branches a buffer and 36 sinks a leaf buffer.
+The tree's own delay covers the hold time, so no buffer was added for hold. Sign-off
+figures for ``scan_en`` (run route-8): setup +2,106 ps at SS, the worst end a clock
+gate's test pin (``merge.pair_gate.gate``), and hold +81.2 ps at FF on ``clk``, the
+worst end a scan flop's SE pin behind a clock gate, with 2.0 ns of external delay
+allowed at setup and 0 at hold.
 
 Power and IR drop
 -----------------
@@ -250,7 +239,7 @@ strap along its length.
      - Value
      - Conditions
    * - Power
-     - 78.87 mW, of which 65.0 mW in the macros
+     - 78.93 mW, of which 65.0 mW in the macros
      - TT, on the workload (a full 512-box refit in 2.12 us), the macros at their
        typical view
    * - Static IR drop, ``VDD``
@@ -261,7 +250,7 @@ strap along its length.
      - 0.89%
      - as above
    * - Leakage at TT
-     - 18.6 uW in the standard cells, 1,289 uW in the macros
+     - 17.6 uW in the standard cells, 1,289 uW in the macros
      - after leakage recovery; the macros' figure is an estimate from their typical view
 
 The specification allows 3% of static drop per rail. The block was closed against the
@@ -288,7 +277,7 @@ Vt mix
 ------
 
 After timing closed, leakage recovery moved every cell that the slack allowed to RVT.
-Of the 84,990 standard cells (taps, fill and decap excluded), 0.9% are SLVT, 98.9% RVT
+Of the 82,837 standard cells (taps, fill and decap excluded), 0.8% are SLVT, 99.0% RVT
 and 0.2% LVT, against the specification's bounds of at most 32% SLVT and at least 30%
 RVT. Flops and clock-tree buffers are RVT.
 
@@ -331,15 +320,15 @@ twin. The models are written without the SDC's driving cells: the tool adds an i
 driving cell to each arc from it (about 25 ps on a clock port), which the top would
 count a second time with its own drivers. The arcs are tables over the input slew.
 
-The parasitics leave 1,841 drivers without a network: the unused read bits of the
+In route 7 the parasitics left 1,841 drivers without a network: the unused read bits of the
 macros (64 a bank macro and 179 of the staging macros) and the outputs of the clock
 tree's load cells, none of which drives a pin.
 
 The timing reports read the mode's SDC as it is, drivers included, with each corner in
 a session of its own. The shift reports read a run-time copy of the kit's sequential
 Liberty in which the clock gate's falling arc has lost its ``when`` condition, because
-with ``scan_en`` held at 1 that condition is always true and the timer would then pass
-no rising edge through the gate. The sign-off command times the gates in the same way.
+where the enable or ``scan_en`` is held at 1 that condition is always true and the
+timer would then pass no rising edge through the gate. The sign-off command times the gates in the same way.
 The check fails a report whose constraint check shows unconstrained endpoints.
 
 The kit's extraction rules have one process corner, so the two SPEF files are extracted
@@ -351,21 +340,21 @@ Clocks section, or with the one that the block's model and SPEF give at each cor
 What was run
 ------------
 
-``make release`` (``make signoff`` with the release bars) built the release layout
-from a clean checkout with an empty build folder, and ``signoff run --release`` passed
-every check on it: setup at SS (+8.0 ps) and hold at SS and FF (+8.8 ps at FF)
-in both modes with extracted parasitics and 5% OCV, port budgets and skew, slew,
+``make release`` at ``f4d5b19`` built the route-8 layout (synthesis to global placement
+from an empty build folder at ``abd79e7``, with the same inputs), and ``signoff run
+--release`` passed every check on it at the commit that adds its record: setup at SS
+(+8.0 ps) and hold at SS and FF (+6.0 ps at FF) in both modes, ``scan_en`` included in
+``shift``, with extracted parasitics and 5% OCV, port budgets and skew, slew,
 capacitance and fanout, clock-domain crossings, equivalence, gate-level simulation on
 the synthesized and final netlists, power, IR drop, DRC and LVS. The project's own
 scripts passed a shift through every chain of the final netlist, a four-state reset
-simulation of the RTL and the check of these views.
+simulation of the RTL and the check of these views. ``make release`` from an empty
+build folder at that commit has not been run yet.
 
 The following were not run:
 
 * timing of the block inside a top, flat or with these views,
 * ATPG: no pattern set or fault coverage exists, only the chain shift,
-* sign-off timing of a ``scan_en`` change (``make probe-scan-enable`` measures it, see
-  Scan),
 * IR drop with the top's grid and bumps, and dynamic IR drop,
 * electromigration: the kit gives no current limits,
 * timing at any corner with a real SRAM view,
@@ -375,20 +364,17 @@ The following were not run:
 Known limits and open items
 ---------------------------
 
-* Setup passes by 8.0 ps at SS and the port-register skew by 0.8 ps, so the block has
-  almost no margin for a top that loads its ports more than the budgets assume.
+* Setup passes by 8.0 ps at SS and hold by 6.0 ps at FF, and the clock-pin slew at TT
+  is 59.2 ps against 60 ps, so the block has little margin for a top that loads its
+  ports more than the budgets assume.
 * The SRAM figures are estimates on a typical-only view, covered by the 10% derate.
 * The block uses 1.16% of the 3% IR allowance on its own. The top's share is what is
   left (see Power and IR drop).
-* Hold buffers are 14,558 of the 84,990 standard cells (17%), most on flop-to-flop
+* Hold buffers are 13,721 of the 82,837 standard cells (17%), most on flop-to-flop
   paths between subtrees behind different clock gates, whose clocks the tree builder
-  did not balance (see run route-7). A better-balanced tree has not been tried.
+  did not balance (see runs route-7 and route-8). A better-balanced tree has not been tried.
 * A routed ECO that adds cells does not stay local: detailed routing reworks the whole
   block. A late functional or metal-only change therefore needs a full detailed route
   of about 70 minutes and a new sign-off.
-* ``scan_en`` is not timed by sign-off, and its change misses the scan port budget by
-  668 ps (setup at SS) and 318 ps (hold at SS). It must change inside the window that
-  the Scan section gives, or with the clocks stopped. A timed ``scan_en`` tree needs the
-  flow to time it in ``shift`` and a new layout.
 * No ATPG has been run.
 * Two branch arms of the RTL are reached only with ``BANKS`` = 4, which is not built.

@@ -32,3 +32,7 @@ Records:
   ``--release``) from an empty build folder on a new machine, the hand-off views and
   their timing reports, the probe of a ``scan_en`` change and where the hold buffers
   sit.
+- ``route-8.rst``: the layout with ``scan_en`` timed in ``shift`` and distributed by a tree
+  from the placement of its sinks: a first attempt that stopped in the ECO stage, the
+  layout at ``f4d5b19``, sign-off on it, the ``scan_en`` paths, and its figures against
+  release 1.0.

@@ -95,6 +95,23 @@ to = ["reg_reset_sync.first_stage"]
 modes = ["func"]
 reason = "the register-port reset pin is asynchronous and feeds only its own two-flop reset synchronizer"
 
+# In shift, scan_en is timed rather than held at 1, so each reset pin's path to
+# its synchronizer's first stage through the scan flop's data input is live
+# there as well
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "in shift the core reset pin still reaches only the first stage of its own two-flop reset synchronizer, through the scan flop's data input"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "in shift the register-port reset pin still reaches only the first stage of its own two-flop reset synchronizer, through the scan flop's data input"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["regs.start_request", "regs.start_answer", "regs.snapshot_request", "regs.snapshot_ack", "regs.notice", "regs.notice_ack"]

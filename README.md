@@ -10,14 +10,31 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Layout](doc/layout.png)
 
-The routed layout of release 1.0 (run route-7 at commit `ee75354`, RTL commit `cf8a451`)
-after its ECO stage, drawn by `scripts/layout_picture.py`. Route-7 reproduces route-6's
-figures exactly (the same wire lengths, ECO swaps and sign-off figures). Box banks stand
+The routed layout of run route-8 (layout from commit `f4d5b19`, RTL commit `cf8a451`),
+with `scan_en` timed in `shift`, after its ECO stage, drawn by `scripts/layout_picture.py`.
+Box banks stand
 along the north and south edges, the staging macros at the east end, and the north-east
 keep-out is outlined. Colours mark the units whose cells kept their names (leaf bounds
 orange-yellow, sequencer and arbiter blue, box-store registers green, crossbar yellow,
 merge pink, quantizer orange, packer purple). Light grey is logic that flat synthesis
 left unnamed, buffers of the clock tree and of hold repair among it.
+
+## Release 1.1, in preparation
+
+Release 1.1 times `scan_en` in the `shift` mode within the scan port budget, on a new
+layout of the frozen RTL inside the frozen outline (run route-8, see
+[runs/route-8.rst](runs/route-8.rst)). The flow builds `scan_en` as a tree from the
+placement of its 17,136 sinks (586 buffers, five levels from the port) and checks its
+hold at FF at the root after the clock tree; the stage stamps now also hash each
+stage's recipe in `flow/flow.mk`. On route-8's layout, `signoff run --release` at the
+commit that adds its record gave **SIGNOFF PASS** (29 passed, `record` among them, with
+`runs/signoff.csv` renewed by a `--record` run just before), and the floorplan check,
+the project's scripts and the hand-off views with their check passed. The layout was
+built by `make release` at `f4d5b19`, whose flow inputs differ from that commit's only
+in the shift SDC that the clock tree stage reads (the bound on the `scan_en` crossings,
+which changes no hold path that the stage times). `make release` from an empty build
+folder at the release commit has not been run yet, so release 1.1 is not declared; until
+then release 1.0 stands.
 
 ## Release 1.0
 
@@ -39,10 +56,11 @@ configuration.
 
 ## Status
 
-Closed: the block at 1.0625 GHz at SS inside the frozen outline, signed off by
-`signoff` (SIGNOFF PASS, also with `--release`), with the hand-off views. Setup is
-+8.0 ps at SS and hold +8.8 ps at FF in both modes; DRC, LVS, IR drop, gate-level
-simulation, equivalence, the RTL comparison and the goal on the frozen die area pass.
+Closed: release 1.0 (`ee75354`), the block at 1.0625 GHz at SS inside the frozen
+outline, signed off by `signoff` (SIGNOFF PASS with `--release`), with the hand-off
+views. For release 1.1, route-8's layout passes sign-off with
+`--release` (setup +8.0 ps at SS, hold +6.0 ps at FF in both modes, `scan_en` timed in
+`shift`), but the release run from an empty build folder is still to come.
 
 The RTL is frozen at commit `cf8a451`, and the outline with it: a core of
 251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um², a locked goal), fixed
@@ -50,33 +68,34 @@ in `flow/config.mk` (see the specification's RTL freeze section).
 
 Open: see the open items below and the integration notes' Known limits section.
 
-Targets against measured results. Figures come from run route-7 at `ee75354` (see
-[runs/README.rst](runs/README.rst) and [runs/route-7.rst](runs/route-7.rst)), on the
-layout after the ECO stage. The bench figures come from the same sign-off run (the RTL
+Targets against measured results. Figures come from run route-8 (layout from `f4d5b19`,
+sign-off at the commit that the record names; see [runs/README.rst](runs/README.rst)
+and [runs/route-8.rst](runs/route-8.rst)), on the layout after the ECO stage; release
+1.0's figures are in [runs/route-7.rst](runs/route-7.rst). The bench figures come from the same sign-off run (the RTL
 and bench have not changed since commit `decfa4e`).
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-7 sign-off `slack` |
-| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +8.8 ps at FF, both modes | route-7 sign-off `slack` |
-| Placed cells | about 48,000 planned; corrected to the measured size | 84,990 standard cells after routing (17,060 scan flops, 14,558 hold buffers, 37,646 other logic; the budget by class is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-7, `scripts/layout_report.py` |
+| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-8 sign-off `slack` |
+| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +6.0 ps at FF, both modes | route-8 sign-off `slack` |
+| Placed cells | about 48,000 planned; corrected to the measured size | 82,837 standard cells after routing (17,060 scan flops, 13,721 hold buffers, 37,105 other logic, 586 buffers in the `scan_en` tree; the budget by class of route-6 is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-8, `scripts/layout_report.py` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
-| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-7 sign-off `goals` |
-| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction on the routed design; open on M1-M4 and obstructed above in the LEF | route-7, `scripts/check_floorplan.py`, `scripts/check_views.py` |
-| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | route-7 sign-off `goals`, bench `test=workload` |
+| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-8 sign-off `goals` |
+| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction on the routed design; open on M1-M4 and obstructed above in the LEF | route-8, `scripts/check_floorplan.py`, `scripts/check_views.py` |
+| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | route-8 sign-off `goals`, bench `test=workload` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.9% SLVT, 98.9% RVT, 0.2% LVT after recovery (4.3% SLVT, 87.1% RVT before it); recovery moved 10,037 logic cells, 9,939 decap and 6,248 fill cells to RVT | route-7, `scripts/layout_report.py` and the ECO log |
-| TT leakage | reported before and after recovery | 18.6 uW in standard cells after recovery, 51.8 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-7, `scripts/layout_report.py` |
-| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-7 sign-off `ir` |
-| Power | reported | 78.87 mW at TT on the workload, 65.0 mW of it in the macros | route-7 sign-off `power` |
-| Port-register skew | 5% of the period or 30 ps | 46.3 ps at SS on 823 `clk` port registers (limit 47.1 ps), the earliest a west-side input register; 15.3 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -42.4 to +32.1 ps, east -17.9 to +28.3 ps, south -19.3 to +50.2 ps | route-7 sign-off `clocks`, `scripts/layout_report.py` |
-| Clock-pin slew at TT | 60 ps | 47.2 ps | route-7 sign-off `clocks` |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-7 sign-off |
-| Scan | eight chains, every flop | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes | route-7, `scripts/scan_shift.py` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches by the design's own bench (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-7 sign-off `coverage` |
-| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-7 sign-off `gatesim` (22 items) |
-| Bench, mutants | bench passes, mutant bars met, by the design's own bench at a release | 11 runs and the clock-gating run pass; mutants 30 of 30 caught over all modules (29 by the design's own bench, 96.7%), 20 of 20 in control logic | route-7 sign-off `bench`, `mutants` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports | written by `make views` and checked against the layout, with 23 planted faults | route-7, `scripts/check_views.py` |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.8% SLVT, 99.0% RVT, 0.2% LVT after recovery (4.3% SLVT, 89.2% RVT before it); recovery moved 8,136 logic cells, 8,465 decap and 5,290 fill cells to RVT | route-8, `scripts/layout_report.py` and the ECO log |
+| TT leakage | reported before and after recovery | 17.6 uW in standard cells after recovery, 47.3 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-8, `scripts/layout_report.py` |
+| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-8 sign-off `ir` |
+| Power | reported | 78.93 mW at TT on the workload, 65.0 mW of it in the macros | route-8 sign-off `power` |
+| Port-register skew | 5% of the period or 30 ps | 19.0 ps at SS on 823 `clk` port registers (limit 47.1 ps), the latest the packer's `node_accepted`; 20.8 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -19.4 to +6.4 ps, east -19.5 to +7.5 ps, south -29.5 to -0.9 ps | route-8 sign-off `clocks`, `scripts/layout_report.py` |
+| Clock-pin slew at TT | 60 ps | 59.2 ps | route-8 sign-off `clocks` |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-8 sign-off |
+| Scan | eight chains, every flop; every scan port, `scan_en` too, within 40% of the shift period | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes. `scan_en` in `shift`: setup +2,106 ps at SS (a clock gate's test pin), hold +81.2 ps at FF (a scan flop's SE pin) | route-8, `scripts/scan_shift.py`, sign-off `slack` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches by the design's own bench (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-8 sign-off `coverage` |
+| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-8 sign-off `gatesim` (22 items) |
+| Bench, mutants | bench passes, mutant bars met, by the design's own bench at a release | 11 runs and the clock-gating run pass; mutants 30 of 30 caught over all modules (29 by the design's own bench, 96.7%), 20 of 20 in control logic | route-8 sign-off `bench`, `mutants` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports | written by `make views` and checked against the layout, with 23 planted faults | route-8, `scripts/check_views.py` |
 
 ## Using the repository
 
@@ -93,14 +112,15 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 | `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (about 2.5 hours on 8 threads, 34 GB; outside CI) |
 | `make release` | `make signoff` with the release bars (`signoff run --release`), into `build/signoff/release/` |
 | `make views` | the hand-off views in `build/views/` from the layout after the ECO stage (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC, setup and hold reports by mode), and their check |
-| `make probe-scan-enable` | times a change of `scan_en` in `shift`, which neither mode times, at SS and FF (a report in `build/views_logs/`, not a check) |
 | `make probe-hold` | the worst FF hold path to each end that passes through a hold buffer, by kind of end, with the hold time and the separation of capture and launch clocks (a report in `build/views_logs/`, not a check) |
 | `make xcheck`, `make scan-shift`, `make layout-report` | the project's own checks: no unknown control output after reset (Icarus), a shift through every chain, Vt mix, TT leakage, the cell budget by class, the hold buffers by the ends they lead to, and port-register clocks by side |
 | `make eco-insert` | a routed ECO that adds a cell, on a copy of the layout after the ECO stage: one hold buffer, with only its nets routed again, as the flow variant `eco_insert` (not part of `make signoff`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed. A fresh checkout rebuilds from the
-committed files; flow stages restart where the content of their inputs changed.
+committed files; flow stages restart where the content of their inputs changed: the
+stage's scripts, the settings, the RTL, the constraints it reads and its recipe in
+`flow/flow.mk` (`make stamps-test` shows each kind of change restarting the right stage).
 
 ## Layout of the repository
 
@@ -117,15 +137,20 @@ committed files; flow stages restart where the content of their inputs changed.
 
 ## Open items
 
-- Setup (+8.0 ps) and port-register skew (46.3 ps against 47.1 ps) pass with little
-  margin, and the SRAM's timing view is typical only, so figures on paths that touch a
-  macro are estimates.
+- Release 1.1 is not made yet: `make release` from an empty build folder at the commit
+  that adds route-8's record is still to run; sign-off with `--release` passed on the
+  layout that `f4d5b19` built.
+- Setup (+8.0 ps at SS), hold (+6.0 ps at FF) and the clock-pin slew (59.2 ps against
+  60 ps) pass with little margin, and the SRAM's timing view is typical only, so
+  figures on paths that touch a macro are estimates.
 - The block uses 1.16% of the 3% static IR allowance on its own; the top's grid up to
   the M9 pins must stay within the rest, or the allowance must be shared out between
   the levels.
-- Hold buffers are 14,558 of the 84,990 routed standard cells (17%). The planned size is
-  corrected to the measured one in the specification, with the budget by class. The
-  layout report and `make probe-hold` place them (route-7): 10,751 lead to flop data
+- Hold buffers are 13,721 of the 82,837 routed standard cells (17%) in route-8 (487
+  lead to SRAM inputs, 9,638 to flop data, 1,484 to scan-in, 2,112 to several kinds).
+  The planned size is corrected to the measured one in the specification, with the
+  budget by class of route-6. In route-7 the layout report and `make probe-hold` placed
+  them: 10,751 lead to flop data
   pins, 1,377 to scan-in, 509 to SRAM inputs (the view's 50 ps hold time) and 1,921 to
   several kinds; 6,309 of the 6,357 buffered data ends launched from a register or macro
   have their capture clock 20 ps or more after the launch clock at FF (8 ps of it the
@@ -138,17 +163,8 @@ committed files; flow stages restart where the content of their inputs changed.
   scan nets; it was stopped as not converging after 72 minutes (see
   [runs/route-6.rst](runs/route-6.rst)). The ECO stage of `make signoff` changes only Vt
   flavors, and a functional or metal-only change would need a full detailed route.
-- `scan_en` is held constant in both modes, so sign-off does not time its change, and
-  the flow distributed it with a chain of about 80 slew buffers. `make probe-scan-enable`
-  times the change in `shift`: against the 40% scan port budget, setup misses by 668 ps
-  at SS and hold by 318 ps at SS and 193 ps at FF. The integration notes give the window
-  in which `scan_en` may change (0.32 to 1.33 ns after a `clk` edge at the pin, 5 ns shift
-  clock) or say to stop the clocks. A timed tree needs the flow to time `scan_en` in
-  `shift` and a new layout.
 - No ATPG has been run (only the chain shift).
 - Two branch arms are reached only with BANKS = 4, which is not built.
-- The stage stamps hash each stage's scripts, the configuration, the RTL and the
-  functional constraints, but not `flow/flow.mk` itself, so a change to a stage's recipe
-  there does not restart that stage; the ECO stage and everything after it run again on
-  every `make signoff`.
-- The figures come from route-7: `make release` at `ee75354` from an empty build folder.
+- The figures come from route-8: the layout that `make release` built at `f4d5b19`
+  (synthesis to global placement from an empty build folder at `abd79e7`, with the
+  same inputs), signed off at the commit that its record names.
