@@ -187,6 +187,7 @@ and a later change to the architecture is reviewed the same way and added here.
        its hold met at the root.
      - sign-off timing of ``shift`` (setup at SS, hold at FF) at every SE pin and clock
        gate test pin
-     - sign-off passes on run route-8's layout with ``--release``: setup +2,106 ps at
-       SS and hold +81.2 ps at FF on the ``scan_en`` paths; closed once the release run
-       from an empty build folder passes
+     - closed: sign-off with ``--release`` passes on run route-8's layout and again in
+       run route-9, release 1.1's ``make release`` from an empty build folder at
+       ``060e2eb``: setup +2,106 ps at SS and hold +81.2 ps at FF (route 8) on the
+       ``scan_en`` paths

@@ -5,9 +5,10 @@ Urson-BRU is placed once in every ray-tracing core as a flat hard macro. The fet
 unit feeds it from the west, its nodes go to L1 on the east, and the host reaches its
 registers, clocks, resets and scan from the south. The specification gives the
 outline, the pin table and the clocks, and the interface gives the behaviour at the
-ports. The figures in these notes come from run route-8 (see the runs table), the
-layout with ``scan_en`` timed in ``shift``, signed off at the commit that its record
-names. Release 1.0 (run route-7) is described in the release notes.
+ports. The figures in these notes come from release 1.1: run route-9, ``make release``
+at ``060e2eb`` from an empty build folder, and run route-8, which built the same layout
+with ``scan_en`` timed in ``shift`` and gave the same sign-off figures (see the runs
+table). Release 1.0 (run route-7) is described in the release notes.
 
 Pins
 ----
@@ -340,16 +341,14 @@ Clocks section, or with the one that the block's model and SPEF give at each cor
 What was run
 ------------
 
-``make release`` at ``f4d5b19`` built the route-8 layout (synthesis to global placement
-from an empty build folder at ``abd79e7``, with the same inputs), and ``signoff run
---release`` passed every check on it at the commit that adds its record: setup at SS
-(+8.0 ps) and hold at SS and FF (+6.0 ps at FF) in both modes, ``scan_en`` included in
-``shift``, with extracted parasitics and 5% OCV, port budgets and skew, slew,
-capacitance and fanout, clock-domain crossings, equivalence, gate-level simulation on
-the synthesized and final netlists, power, IR drop, DRC and LVS. The project's own
-scripts passed a shift through every chain of the final netlist, a four-state reset
-simulation of the RTL and the check of these views. ``make release`` from an empty
-build folder at that commit has not been run yet.
+``make release`` at ``060e2eb`` (run route-9) built the layout from an empty build
+folder, the same layout as run route-8, and ``signoff run --release`` passed every check
+on it: setup at SS (+8.0 ps) and hold at SS and FF (+6.0 ps at FF) in both modes,
+``scan_en`` included in ``shift``, with extracted parasitics and 5% OCV, port budgets and
+skew, slew, capacitance and fanout, clock-domain crossings, equivalence, gate-level
+simulation on the synthesized and final netlists, power, IR drop, DRC and LVS. The
+project's own scripts passed a shift through every chain of the final netlist, a
+four-state reset simulation of the RTL and the check of these views, in the same run.
 
 The following were not run:
 
@@ -367,6 +366,10 @@ Known limits and open items
 * Setup passes by 8.0 ps at SS and hold by 6.0 ps at FF, and the clock-pin slew at TT
   is 59.2 ps against 60 ps, so the block has little margin for a top that loads its
   ports more than the budgets assume.
+* The hold figures are the block's alone, with the SDC's driving cells on the clock
+  ports. A top whose clock reaches the ports with another slew than those cells give
+  moves every insertion delay inside the block, and 6.0 ps at FF leaves little room for
+  that: flat timing of the top with the block's SPEF should confirm hold inside it.
 * The SRAM figures are estimates on a typical-only view, covered by the 10% derate.
 * The block uses 1.16% of the 3% IR allowance on its own. The top's share is what is
   left (see Power and IR drop).

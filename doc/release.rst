@@ -4,28 +4,37 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is to be the hard macro of RTL commit ``cf8a451`` with ``scan_en`` timed
-in the ``shift`` mode within the scan port budget, on a new layout inside the same
-outline. Its one change against release 1.0 is the scan enable:
+Release 1.1 of Urson-BRU is commit ``060e2eb``: the hard macro of RTL commit
+``cf8a451`` with ``scan_en`` timed in the ``shift`` mode within the scan port budget, on
+a new layout inside the same outline, laid out and signed off by run route-9. Its one
+change against release 1.0 is the scan enable:
 
 * the ``shift`` mode times the change of ``scan_en`` at every SE pin and clock-gate
   test pin against 40% of the shift period on each clock, and the ``func`` mode holds
   it at 0;
-* the flow distributes it with a buffer tree built from the placement of its sinks,
-  and meets its hold at FF at the root of the tree (``flow/scripts/scan_enable_tree.tcl``
-  and ``flow/scripts/scan_enable_hold.tcl``);
+* the flow distributes it with a buffer tree built from the placement of its sinks
+  (586 buffers, five levels from the port), and meets its hold at FF at the root of
+  the tree (``flow/scripts/scan_enable_tree.tcl`` and
+  ``flow/scripts/scan_enable_hold.tcl``);
 * the stage stamps cover each stage's recipe in ``flow/flow.mk`` as well.
 
-Status: not yet released. Run route-8 built the layout with ``make release`` at
-``f4d5b19`` (synthesis to global placement from an empty build folder at ``abd79e7``,
-with the same inputs). On that layout ``signoff run --release`` at the commit that adds
-the route-8 record gave SIGNOFF PASS with 29 checks passed, after ``signoff run
---record`` had renewed ``runs/signoff.csv``; the floorplan check, the scan shift, the
-reset simulation, the layout report and the hand-off views with their check passed.
-Between ``f4d5b19`` and that commit the shift SDC bounds the crossing paths of
-``scan_en`` instead of making them false, and the sign-off configuration lists the
-reset crossings in ``shift``. Release 1.1 is declared once ``make release`` from an
-empty build folder at one commit passes; until then release 1.0 stands.
+At ``060e2eb``, ``make release`` ran in a clean clone with an empty build folder and
+gave SIGNOFF PASS with the release bars (29 checks passed, ``record`` among them, with
+the figures of ``runs/signoff.csv`` renewed on route 8's layout), and the floorplan
+check, the reset simulation, the chain shift of the final netlist, the layout report
+and the hand-off views with their check passed; the target ended with exit status 0.
+The layout and every sign-off figure equal route 8's. The run took 3 hours 3 minutes on 8
+threads, 77 minutes of it in detailed routing at a peak of 34 GB.
+
+Against release 1.0: setup +8.0 ps at SS (unchanged), hold +6.0 ps at FF (was +8.8),
+``scan_en`` setup +2,106 ps at SS and hold +81.2 ps at FF in ``shift`` (untimed before),
+port-register skew 19.0 ps (was 46.3), clock-pin slew 59.2 ps at TT, 82,837 standard
+cells (was 84,990), 78.93 mW (was 78.87). Run route-8's record gives each figure and
+why it moved.
+
+Contents and building are as for release 1.0, below. The integration notes' Scan
+section gives ``scan_en``'s budget in place of release 1.0's window, and their Known
+limits section the open items.
 
 Release 1.0
 -----------
@@ -73,7 +82,7 @@ locked limits, and run:
 
 The target builds every stage from synthesis to GDS, runs the ECO stage, runs
 ``signoff run signoff/urson_bru.toml`` with every check, the project's own scripts and
-``make views``, and fails if any of them fails. It takes about two and a half hours on
+``make views``, and fails if any of them fails. It takes two and a half to three hours on
 8 threads and needs about 34 GB of memory during detailed routing. The sign-off's
 ``record`` check holds the figures in ``runs/signoff.csv`` within 2%. The release bars
 are checked with:
@@ -98,5 +107,5 @@ what was not. In short:
   detailed route.
 * ``scan_en`` is not timed by sign-off, and its change misses the scan port budget
   (setup by 668 ps and hold by 318 ps at SS). It must change inside the window that the
-  integration notes give, or with the clocks stopped.
+  integration notes give, or with the clocks stopped. Release 1.1 closes this item.
 * No ATPG has been run.

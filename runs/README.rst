@@ -36,3 +36,5 @@ Records:
   from the placement of its sinks: a first attempt that stopped in the ECO stage, the
   layout at ``f4d5b19``, sign-off on it, the ``scan_en`` paths, and its figures against
   release 1.0.
+- ``route-9.rst``: release 1.1, a whole ``make release`` at ``060e2eb`` from an empty
+  build folder, which gave route 8's layout and figures again.

@@ -17,3 +17,4 @@ route-6-eco-insert,cf8a451,"one hold buffer on a copy of the routed layout; deta
 route-7,cf8a451,"make release from an empty build folder: GDS, ECO stage (Vt swaps), sign-off with --release, scripts and hand-off views",+8.0,0.0,+8.8,0,0,"84,990","13,009",251.8 x 201.4,52.01% at the floorplan
 route-8-abd79e7,cf8a451,"make release from an empty build folder at abd79e7, slack from the flow's routed report; stopped in the ECO stage (tree nets named like their buffers lost their SPEF parasitics; hold pass failed on a port end)",+1.9,0.0,+3.4,0,0,"82,837",,251.8 x 201.4,52.01% at the floorplan
 route-8,cf8a451,"make release at f4d5b19 from placement repair on (stamps); ECO stage (Vt swaps); sign-off at ee1ec31 and with the next commit's configuration; scan_en timed in shift",+8.0,0.0,+6.0,0,0,"82,837","12,756",251.8 x 201.4,52.01% at the floorplan
+route-9,cf8a451,"release 1.1: make release at 060e2eb from an empty build folder: GDS, ECO stage (Vt swaps), sign-off with --release, scripts and hand-off views; same layout and figures as route-8",+8.0,0.0,+6.0,0,0,"82,837","12,756",251.8 x 201.4,52.01% at the floorplan

@@ -10,7 +10,7 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Layout](doc/layout.png)
 
-The routed layout of run route-8 (layout from commit `f4d5b19`, RTL commit `cf8a451`),
+The routed layout of release 1.1 (runs route-8 and route-9, the same layout; RTL commit `cf8a451`),
 with `scan_en` timed in `shift`, after its ECO stage, drawn by `scripts/layout_picture.py`.
 Box banks stand
 along the north and south edges, the staging macros at the east end, and the north-east
@@ -19,26 +19,26 @@ orange-yellow, sequencer and arbiter blue, box-store registers green, crossbar y
 merge pink, quantizer orange, packer purple). Light grey is logic that flat synthesis
 left unnamed, buffers of the clock tree and of hold repair among it.
 
-## Release 1.1, in preparation
+## Release 1.1
 
-Release 1.1 times `scan_en` in the `shift` mode within the scan port budget, on a new
-layout of the frozen RTL inside the frozen outline (run route-8, see
-[runs/route-8.rst](runs/route-8.rst)). The flow builds `scan_en` as a tree from the
-placement of its 17,136 sinks (586 buffers, five levels from the port) and checks its
-hold at FF at the root after the clock tree; the stage stamps now also hash each
-stage's recipe in `flow/flow.mk`. On route-8's layout, `signoff run --release` at the
-commit that adds its record gave **SIGNOFF PASS** (29 passed, `record` among them, with
-`runs/signoff.csv` renewed by a `--record` run just before), and the floorplan check,
-the project's scripts and the hand-off views with their check passed. The layout was
-built by `make release` at `f4d5b19`, whose flow inputs differ from that commit's only
-in the shift SDC that the clock tree stage reads (the bound on the `scan_en` crossings,
-which changes no hold path that the stage times). `make release` from an empty build
-folder at the release commit has not been run yet, so release 1.1 is not declared; until
-then release 1.0 stands.
+Release 1.1 is commit `060e2eb`. It times `scan_en` in the `shift` mode within the
+scan port budget, on a new layout of the frozen RTL inside the frozen outline. The flow
+builds `scan_en` as a tree from the placement of its 17,136 sinks (586 buffers, five
+levels from the port) and checks its hold at FF at the root after the clock tree; the
+stage stamps also hash each stage's recipe in `flow/flow.mk`. At that commit
+`make release` ran in a clean clone with an empty build folder (run route-9, see
+[runs/route-9.rst](runs/route-9.rst)) and gave **SIGNOFF PASS** with the release bars:
+29 checks passed, `record` among them, `signoff/pending` is empty. The floorplan check,
+the project's scripts and the hand-off views with their check passed in the same run,
+and the target ended with exit status 0. The layout and its sign-off figures equal
+those of run route-8 ([runs/route-8.rst](runs/route-8.rst)), which built the layout
+first and gives each figure against release 1.0. Later commits change only run
+records and documents. See [doc/release.rst](doc/release.rst) and, for the integrator,
+[doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit `ee75354`. At that commit `make release`, which is `make signoff`
+Release 1.0 is commit `ee75354`; release 1.1 supersedes it. At that commit `make release`, which is `make signoff`
 with `signoff run signoff/urson_bru.toml --release`, ran in a clean clone with an empty
 build folder on a new machine and gave **SIGNOFF PASS** with the release bars: every
 check passed or had nothing to judge, `signoff/pending` is empty, and the design's own
@@ -56,11 +56,9 @@ configuration.
 
 ## Status
 
-Closed: release 1.0 (`ee75354`), the block at 1.0625 GHz at SS inside the frozen
-outline, signed off by `signoff` (SIGNOFF PASS with `--release`), with the hand-off
-views. For release 1.1, route-8's layout passes sign-off with
-`--release` (setup +8.0 ps at SS, hold +6.0 ps at FF in both modes, `scan_en` timed in
-`shift`), but the release run from an empty build folder is still to come.
+Closed: release 1.1 (`060e2eb`), the block at 1.0625 GHz at SS inside the frozen
+outline with `scan_en` timed in `shift`, signed off by `signoff` (SIGNOFF PASS with
+`--release`), with the hand-off views; release 1.0 (`ee75354`) before it.
 
 The RTL is frozen at commit `cf8a451`, and the outline with it: a core of
 251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um², a locked goal), fixed
@@ -68,34 +66,36 @@ in `flow/config.mk` (see the specification's RTL freeze section).
 
 Open: see the open items below and the integration notes' Known limits section.
 
-Targets against measured results. Figures come from run route-8 (layout from `f4d5b19`,
-sign-off at the commit that the record names; see [runs/README.rst](runs/README.rst)
-and [runs/route-8.rst](runs/route-8.rst)), on the layout after the ECO stage; release
-1.0's figures are in [runs/route-7.rst](runs/route-7.rst). The bench figures come from the same sign-off run (the RTL
-and bench have not changed since commit `decfa4e`).
+Targets against measured results. Figures come from run route-9, release 1.1's
+`make release` at `060e2eb` ([runs/route-9.rst](runs/route-9.rst)), on the layout
+after the ECO stage. That run gave the same layout and sign-off figures as route-8,
+whose record ([runs/route-8.rst](runs/route-8.rst)) holds the layout report's figures,
+the `scan_en` hold at FF and the comparison with release 1.0 ([runs/route-7.rst](runs/route-7.rst)); rows
+below that name route-8 come from that record. The bench figures come from the same
+sign-off run (the RTL and bench have not changed since commit `decfa4e`).
 
 | Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-8 sign-off `slack` |
-| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +6.0 ps at FF, both modes | route-8 sign-off `slack` |
-| Placed cells | about 48,000 planned; corrected to the measured size | 82,837 standard cells after routing (17,060 scan flops, 13,721 hold buffers, 37,105 other logic, 586 buffers in the `scan_en` tree; the budget by class of route-6 is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-8, `scripts/layout_report.py` |
+| Core clock | 1.0625 GHz at SS | setup +8.0 ps at SS (941.176 ps period), TNS 0 | route-9 sign-off `slack` |
+| Timing after routing, both corners | met, with 5% OCV | setup +8.0 ps at SS, hold +6.0 ps at FF, both modes | route-9 sign-off `slack` |
+| Placed cells | about 48,000 planned; corrected to the measured size | 82,837 standard cells after routing (17,060 scan flops, 13,721 hold buffers, 37,105 other logic, 586 buffers in the `scan_en` tree; the budget by class of route-6 is in the specification), 6,887 taps; 63,711 cells synthesized (ceiling 96,000) | route-9, `scripts/layout_report.py` |
 | Bank count | 4 to 8, nearest 48,000 cells | 8 (62,523 cells; 71,850 with 4) | synth-banks8/4, `d70fd32` |
-| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-8 sign-off `goals` |
-| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction on the routed design; open on M1-M4 and obstructed above in the LEF | route-8, `scripts/check_floorplan.py`, `scripts/check_views.py` |
-| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | route-8 sign-off `goals`, bench `test=workload` |
+| Outline | 1.25:1 at 52% starting utilization | core 251.8 x 201.4 um, 52.01% at the floorplan; die 256.1 x 205.7 um, frozen (locked goal at most 52,695 um²) | route-9 sign-off `goals` |
+| Keep-out | 15 x 15 um at the north-east corner, placement and M1-M4 | placement blockage and M1-M4 obstruction on the routed design; open on M1-M4 and obstructed above in the LEF | route-9, `scripts/check_floorplan.py`, `scripts/check_views.py` |
+| Level throughput | level_cycles - level_parents x max(1, 5/banks) at most 8 | 103 - 96 = 7 | route-9 sign-off `goals`, bench `test=workload` |
 | Loop length D | at most 8 | 8 | bench `test=workload` |
-| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.8% SLVT, 99.0% RVT, 0.2% LVT after recovery (4.3% SLVT, 89.2% RVT before it); recovery moved 8,136 logic cells, 8,465 decap and 5,290 fill cells to RVT | route-8, `scripts/layout_report.py` and the ECO log |
-| TT leakage | reported before and after recovery | 17.6 uW in standard cells after recovery, 47.3 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-8, `scripts/layout_report.py` |
-| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-8 sign-off `ir` |
-| Power | reported | 78.93 mW at TT on the workload, 65.0 mW of it in the macros | route-8 sign-off `power` |
-| Port-register skew | 5% of the period or 30 ps | 19.0 ps at SS on 823 `clk` port registers (limit 47.1 ps), the latest the packer's `node_accepted`; 20.8 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -19.4 to +6.4 ps, east -19.5 to +7.5 ps, south -29.5 to -0.9 ps | route-8 sign-off `clocks`, `scripts/layout_report.py` |
-| Clock-pin slew at TT | 60 ps | 59.2 ps | route-8 sign-off `clocks` |
-| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-8 sign-off |
-| Scan | eight chains, every flop; every scan port, `scan_en` too, within 40% of the shift period | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes. `scan_en` in `shift`: setup +2,106 ps at SS (a clock gate's test pin), hold +81.2 ps at FF (a scan flop's SE pin) | route-8, `scripts/scan_shift.py`, sign-off `slack` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches by the design's own bench (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-8 sign-off `coverage` |
-| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-8 sign-off `gatesim` (22 items) |
+| Vt mix | SLVT at most 32%, RVT at least 30% at sign-off | 0.8% SLVT, 99.0% RVT, 0.2% LVT after recovery (4.3% SLVT, 89.2% RVT before it); recovery moved 8,136 logic cells, 8,465 decap and 5,290 fill cells to RVT | route-9, `scripts/layout_report.py` and the ECO log |
+| TT leakage | reported before and after recovery | 17.6 uW in standard cells after recovery, 47.3 uW before it; 1,289 uW in the macros (an estimate from their typical-only view) | route-9, `scripts/layout_report.py` |
+| Static IR drop | 3% per rail | 1.16% on VDD, 0.89% on VSS, macros at 3.5 mW each on top of their Liberty power | route-9 sign-off `ir` |
+| Power | reported | 78.93 mW at TT on the workload, 65.0 mW of it in the macros | route-9 sign-off `power` |
+| Port-register skew | 5% of the period or 30 ps | 19.0 ps at SS on 823 `clk` port registers (limit 47.1 ps), the latest the packer's `node_accepted`; 20.8 ps on `reg_clk`. By side on `clk`, in the layout report's own measure (late arrival with derates, not the sign-off's), from the mean of the port registers: west -19.4 to +6.4 ps, east -19.5 to +7.5 ps, south -29.5 to -0.9 ps | route-9 sign-off `clocks`, `scripts/layout_report.py` |
+| Clock-pin slew at TT | 60 ps | 59.2 ps | route-9 sign-off `clocks` |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass, 0 router violations | route-9 sign-off |
+| Scan | eight chains, every flop; every scan port, `scan_en` too, within 40% of the shift period | 8 chains of 2,411 to 2,425 flops on `clk` and 100 on `reg_clk`; shift simulation passes. `scan_en` in `shift`: setup +2,106 ps at SS (a clock gate's test pin), hold +81.2 ps at FF (a scan flop's SE pin) | route-9, `scripts/scan_shift.py`, sign-off `slack`; hold at FF from route-8 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches by the design's own bench (the two arms not reached select the second set of child registers, which only BANKS = 4 has) | route-9 sign-off `coverage` |
+| Gate simulation | every run on the synthesized and final netlists | 11 of 11 runs on each, from three random starts and all ones | route-9 sign-off `gatesim` (22 items) |
 | Bench, mutants | bench passes, mutant bars met, by the design's own bench at a release | 11 runs and the clock-gating run pass; mutants 30 of 30 caught over all modules (29 by the design's own bench, 96.7%), 20 of 20 in control logic | route-8 sign-off `bench`, `mutants` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports | written by `make views` and checked against the layout, with 23 planted faults | route-8, `scripts/check_views.py` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, timing reports | written by `make views` and checked against the layout, with 23 planted faults | route-9, `scripts/check_views.py` |
 
 ## Using the repository
 
@@ -109,7 +109,7 @@ Verilog, KLayout, and Python 3.11 with pytest (CI installs pytest).
 | `make ci` | the test command: model tests, bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make test` | the function part of `make ci` alone |
 | `make report-place` | synthesis, floorplan, scan replacement and global placement, then the placement report and checks |
-| `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (about 2.5 hours on 8 threads, 34 GB; outside CI) |
+| `make signoff` | every stage to GDS, the ECO stage, then `signoff run` with every check, the project's scripts and the hand-off views (2.5 to 3 hours on 8 threads, 34 GB; outside CI) |
 | `make release` | `make signoff` with the release bars (`signoff run --release`), into `build/signoff/release/` |
 | `make views` | the hand-off views in `build/views/` from the layout after the ECO stage (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC, setup and hold reports by mode), and their check |
 | `make probe-hold` | the worst FF hold path to each end that passes through a hold buffer, by kind of end, with the hold time and the separation of capture and launch clocks (a report in `build/views_logs/`, not a check) |
@@ -137,9 +137,6 @@ stage's scripts, the settings, the RTL, the constraints it reads and its recipe 
 
 ## Open items
 
-- Release 1.1 is not made yet: `make release` from an empty build folder at the commit
-  that adds route-8's record is still to run; sign-off with `--release` passed on the
-  layout that `f4d5b19` built.
 - Setup (+8.0 ps at SS), hold (+6.0 ps at FF) and the clock-pin slew (59.2 ps against
   60 ps) pass with little margin, and the SRAM's timing view is typical only, so
   figures on paths that touch a macro are estimates.
@@ -165,6 +162,7 @@ stage's scripts, the settings, the RTL, the constraints it reads and its recipe 
   flavors, and a functional or metal-only change would need a full detailed route.
 - No ATPG has been run (only the chain shift).
 - Two branch arms are reached only with BANKS = 4, which is not built.
-- The figures come from route-8: the layout that `make release` built at `f4d5b19`
-  (synthesis to global placement from an empty build folder at `abd79e7`, with the
-  same inputs), signed off at the commit that its record names.
+- The hold figures are the block's alone; with 6.0 ps at FF, flat timing of a top with
+  the block's SPEF should confirm hold inside the block (see the integration notes).
+- The figures come from route-9, `make release` at `060e2eb` from an empty build
+  folder, and from route-8, which built the same layout.
