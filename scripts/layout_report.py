@@ -20,6 +20,12 @@ SLVT_MAX_PCT = 32.0
 RVT_MIN_PCT = 30.0
 CLOCKS = ["clk", "reg_clk"]
 
+# Clock structure targets of the specification: each gated group's mean
+# arrival within 30 ps of the free-running registers of its region at SS and
+# FF, and hold buffers at most half of release 1.1's 13,721
+GATE_OFFSET_MAX_PS = 30.0
+HOLD_BUFFERS_MAX = 6860
+
 PATTERNS = {
     "read": re.compile(r"^read (\S+) at (\w+)$"),
     "self_test": re.compile(r"^self-test moved (\d+) cells to SLVT$"),
@@ -40,6 +46,11 @@ PATTERNS = {
     "parasitics": re.compile(r"^parasitics (spef \S+|placement)$"),
     "group": re.compile(r"^group (\S+) clock (\S+) registers (\d+) insertion_ps ([\d.-]+) ([\d.-]+) ([\d.-]+) "
                         r"skew_ps ([\d.-]+) from_clock_mean_ps ([\d.-]+) ([\d.-]+)$"),
+    "clock_registers": re.compile(r"^clock_registers (SS|FF) (\S+) registers (\d+) mean_ps ([\d.-]+) "
+                                  r"spread_ps ([\d.-]+)$"),
+    "clock_group": re.compile(r"^clock_group (SS|FF) (\S+) (\S+) registers (\d+) mean_ps ([\d.-]+) "
+                              r"spread_ps ([\d.-]+) from_free_ps ([\d.-]+)$"),
+    "gate_load": re.compile(r"^self-test loaded (\S+) output (\S+) with 60 fF$"),
     "done": re.compile(r"^done$"),
 }
 
@@ -100,7 +111,7 @@ def run_openroad(database, corner, work, timeout, sdc=None, self_test=None, spef
     return results
 
 
-def judge(typical, slow):
+def judge(typical, timed):
     # Each section gives its figures and any failure
     failures = []
     figures = {}
@@ -123,6 +134,8 @@ def judge(typical, slow):
                      "port_buffers", "repair_buffers"]
     print("  budget: " + ", ".join(f"{name.replace('_', ' ')} {budget[name]}" for name in names))
     figures.update({f"budget_{name}": count for name, count in budget.items()})
+    if budget["hold_buffers"] > HOLD_BUFFERS_MAX:
+        failures.append(f"budget: {budget['hold_buffers']} hold buffers, more than {HOLD_BUFFERS_MAX}")
     if sum(budget[name] for name in logic_classes) != standard:
         failures.append(f"budget: classes of standard cells add up to {sum(budget[n] for n in logic_classes)}, "
                         f"not {standard}")
@@ -164,9 +177,10 @@ def judge(typical, slow):
         failures.append(f"leakage cannot be computed: {unlinked} masters have no Liberty ({leakage[6]})")
 
     buffered, flop_count = [int(value) for value in single(typical, "tree")]
-    if slow is None:
-        print(f"  clock: no clock tree ({buffered} of {flop_count} flop clock pins behind a buffer), not reported")
+    if not timed:
+        print(f"  clock: {buffered} of {flop_count} flop clock pins behind a buffer, not timed")
         return failures, figures
+    slow = timed["SS"]
     for message in slow.get("clock_error", []):
         failures.append(f"clock: {message[0]}")
     measured = {values[0]: values for values in slow.get("clock", [])}
@@ -188,6 +202,34 @@ def judge(typical, slow):
               f"(mean {mean}), skew {skew} ps, {below} to {above} ps from the mean of the clock's port registers, "
               f"at SS")
         figures[f"skew_{side}_{clock}_ps"] = float(skew)
+
+    # Clock arrival by group at both corners
+    for corner, results in timed.items():
+        for gate, _ in results.get("gate_load", []):
+            figures["loaded_gate"] = gate
+        for message in results.get("clock_error", []):
+            failures.append(f"clock groups at {corner}: {message[0]}")
+        for _, clock, registers, mean, spread in results.get("clock_registers", []):
+            print(f"  {clock} at {corner}: {registers} registers, mean arrival {mean} ps, spread {spread} ps")
+            figures[f"spread_{clock}_{corner}_ps"] = float(spread)
+        groups = [values[1:] for values in results.get("clock_group", [])]
+        gates = [values for values in groups if values[1] not in ("free", "macros")]
+        for clock in CLOCKS:
+            if not any(values[0] == clock and values[1] == "free" for values in groups):
+                failures.append(f"clock groups at {corner}: no free-running registers on {clock}")
+        if not gates:
+            failures.append(f"clock groups at {corner}: no clock gates found")
+            continue
+        print(f"  clock groups at {corner} (registers, mean, spread, offset from the free-running registers):")
+        for clock, group, registers, mean, spread, offset in groups:
+            print(f"    {clock:8s} {group:52s} {registers:>5s} {mean:>7s} {spread:>6s} {offset:>7s} ps")
+        worst = max(gates, key=lambda values: abs(float(values[5])))
+        figures[f"gate_offset_{corner}_ps"] = float(worst[5])
+        print(f"  worst gate at {corner}: {worst[1]} on {worst[0]}, {worst[5]} ps (at most {GATE_OFFSET_MAX_PS:g})")
+        for clock, group, registers, mean, spread, offset in gates:
+            if abs(float(offset)) > GATE_OFFSET_MAX_PS:
+                failures.append(f"clock gate {group} on {clock} is {offset} ps from the free-running registers at "
+                                f"{corner}, more than {GATE_OFFSET_MAX_PS:g}")
     return failures, figures
 
 
@@ -198,13 +240,14 @@ def single(results, key):
     return values[0]
 
 
-def report(database, sdc, work, timeout, self_test=None, spef=None):
+def report(database, sdc, work, timeout, self_test=None, spef=None, corners=("SS", "FF")):
     typical = run_openroad(database, "TT", work, timeout, self_test=self_test)
-    slow = None
+    timed = {}
     buffered, flop_count = [int(value) for value in single(typical, "tree")]
     if flop_count and buffered * 2 >= flop_count:
-        slow = run_openroad(database, "SS", work, timeout, sdc=sdc, spef=spef)
-    return judge(typical, slow)
+        for corner in corners:
+            timed[corner] = run_openroad(database, corner, work, timeout, sdc=sdc, spef=spef, self_test=self_test)
+    return judge(typical, timed)
 
 
 def main():
@@ -214,7 +257,8 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of a routed database, for the clock section")
     parser.add_argument("--self-test", action="store_true",
                         help="report with every cell moved to SLVT, without the RVT Liberty, with one budget "
-                             "class dropped and with the hold buffers' sink classes dropped; each must fail")
+                             "class dropped, with the hold buffers' sink classes dropped and with a load on one "
+                             "clock gate's output; each must fail")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each openroad session")
     parser.add_argument("--work", default="build/checks/layout_report", help="output folder")
     options = parser.parse_args()
@@ -234,19 +278,25 @@ def main():
             raise CheckError(f"parasitics {spef} not found")
         if options.self_test:
             missed = 0
-            cases = ("all_slvt", "no_rvt_liberty", "budget_drop", "hold_sinks_drop")
-            for case in cases:
+            # Each case must fail for its own fault; only the planted clock
+            # gate load needs a timed corner
+            cases = {"all_slvt": ((), "SLVT share"), "no_rvt_liberty": ((), "have no Liberty"),
+                     "budget_drop": ((), "budget: classes"), "hold_sinks_drop": ((), "hold buffers by sink"),
+                     "gate_load": (("SS",), "clock gate {gate} ")}
+            for case, (corners, expected) in cases.items():
                 print(f"layout_report: self-test, {case}")
                 try:
-                    failures, _ = report(database, sdc, work / "self_test" / case, options.timeout, case, spef)
+                    failures, figures = report(database, sdc, work / "self_test" / case, options.timeout, case,
+                                               spef, corners)
+                    expected = expected.format(gate=figures.get("loaded_gate", "(none loaded)"))
                 except CheckError as error:
                     failures = [str(error)]
                 for failure in failures:
                     print(f"  failure: {failure}")
-                if failures:
+                if any(expected in failure for failure in failures):
                     print("layout_report: self-test case failed as expected")
                 else:
-                    print("layout_report: self-test case passed, but it must fail")
+                    print(f"layout_report: self-test case did not fail with '{expected}'")
                     missed += 1
             if missed:
                 print(f"LAYOUT REPORT SELF-TEST FAIL: {missed} of {len(cases)} bad inputs passed")

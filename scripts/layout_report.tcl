@@ -385,4 +385,176 @@ foreach side [lsort [dict keys $group_registers]] {
       [expr {[lindex $values 0] - $mean}] [expr {[lindex $values end] - $mean}]]
   }
 }
+
+# Clock arrival by group
+# Each flop is classed by the first clock gate above its clock pin, walking up
+# through buffers and inverters, or as free-running where the walk reaches the
+# clock port; the copies of a gate count as the gate, and the macros are a
+# group of their own. The core is cut into
+# regions of a 4 x 4 grid, and each group's difference is the mean, over its
+# registers, of the register's arrival less the mean arrival of the
+# free-running registers of the same clock in its region. The slow corner
+# gives late arrivals and the fast corner early ones, each with the
+# constraints' derates.
+set region_columns 4
+set region_rows 4
+set core [$block getCoreArea]
+proc clock_source {iterm} {
+  # The gate above a clock pin, or "free" at the port; "" where the walk breaks
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      return free
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      regsub {_clone_[0-9]+$} [$inst getName] {} gate
+      return $gate
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+proc region_of {inst} {
+  global core region_columns region_rows
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set column [expr {int(($x - [$core xMin]) * $region_columns / double([$core dx]))}]
+  set row [expr {int(($y - [$core yMin]) * $region_rows / double([$core dy]))}]
+  set column [expr {min(max($column, 0), $region_columns - 1)}]
+  set row [expr {min(max($row, 0), $region_rows - 1)}]
+  return $row.$column
+}
+# Load the outputs of the first core clock gate and of its copies, so that
+# its group must run late
+if {$self_test eq "gate_load"} {
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      regsub {_clone_[0-9]+$} [$inst getName] {} gate
+      dict lappend copies $gate $inst
+    }
+  }
+  set gate [lindex [lsort [dict keys $copies]] 0]
+  foreach copy [dict get $copies $gate] {
+    set_load 60 [get_nets [[[$copy findITerm GCLK] getNet] getName]]
+  }
+  puts "layout_report: self-test loaded $gate output [[[[lindex [dict get $copies $gate] 0] findITerm GCLK] getNet] getName] with 60 fF"
+}
+set arrival_property [expr {$corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise"}]
+set group_members [dict create]
+set group_clock [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set group macros
+    set pin_name clk
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set pin_name CLK
+    set group [clock_source [$inst findITerm CLK]]
+    if {$group eq ""} {
+      puts "layout_report: clock_error [$inst getName]/CLK has no gate or port above it"
+      continue
+    }
+  } else {
+    continue
+  }
+  set pin [sta::find_pin [$inst getName]/$pin_name]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    puts "layout_report: clock_error [$inst getName]/$pin_name has [llength $clocks] clocks"
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set arrival [get_property $pin $arrival_property]
+  dict lappend group_members $clock/$group [list $arrival [region_of $inst]]
+}
+set free_arrivals [dict create]
+foreach key [dict keys $group_members] {
+  lassign [split $key /] clock group
+  if {$group ne "free"} {
+    continue
+  }
+  foreach member [dict get $group_members $key] {
+    lassign $member arrival region
+    dict lappend free_arrivals $clock/$region $arrival
+  }
+}
+
+# Reference of each region: its free-running registers, widened ring by ring
+# over the neighbouring regions until at least 16 are found
+set minimum_free 16
+set free_region_means [dict create]
+foreach clock [lsort -unique [lmap key [dict keys $group_members] {lindex [split $key /] 0}]] {
+  for {set row 0} {$row < $region_rows} {incr row} {
+    for {set column 0} {$column < $region_columns} {incr column} {
+      for {set ring 0} {$ring < max($region_rows, $region_columns)} {incr ring} {
+        set values {}
+        for {set r [expr {$row - $ring}]} {$r <= $row + $ring} {incr r} {
+          for {set c [expr {$column - $ring}]} {$c <= $column + $ring} {incr c} {
+            if {[dict exists $free_arrivals $clock/$r.$c]} {
+              lappend values {*}[dict get $free_arrivals $clock/$r.$c]
+            }
+          }
+        }
+        if {[llength $values] >= $minimum_free} {
+          dict set free_region_means $clock/$row.$column [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+          break
+        }
+      }
+    }
+  }
+}
+foreach clock [lsort -unique [lmap key [dict keys $group_members] {lindex [split $key /] 0}]] {
+  set all {}
+  foreach key [dict keys $group_members] {
+    if {[lindex [split $key /] 0] eq $clock && [lindex [split $key /] 1] ne "macros"} {
+      lappend all {*}[lmap member [dict get $group_members $key] {lindex $member 0}]
+    }
+  }
+  set all [lsort -real $all]
+  puts [format "layout_report: clock_registers %s %s registers %d mean_ps %.1f spread_ps %.1f" $corner $clock \
+    [llength $all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+foreach key [lsort [dict keys $group_members]] {
+  lassign [split $key /] clock group
+  set members [dict get $group_members $key]
+  set values [lsort -real [lmap member $members {lindex $member 0}]]
+  set differences {}
+  set missing 0
+  foreach member $members {
+    lassign $member arrival region
+    if {[dict exists $free_region_means $clock/$region]} {
+      lappend differences [expr {$arrival - [dict get $free_region_means $clock/$region]}]
+    } else {
+      incr missing
+    }
+  }
+  if {$missing} {
+    puts "layout_report: clock_error $key has $missing registers in regions without free-running registers"
+    continue
+  }
+  puts [format "layout_report: clock_group %s %s %s registers %d mean_ps %.1f spread_ps %.1f from_free_ps %.1f" \
+    $corner $clock $group [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [expr {[lindex $values end] - [lindex $values 0]}] \
+    [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]]
+}
+
 puts "layout_report: done"
