@@ -6,7 +6,9 @@ plan alone, by working concrete cases through it. Each finding below is a fault 
 with such a case. Rows R1 to R14 come from the first review, which covered normal
 operation, limits and errors, and the budgets. Rows S1 to S3 come from a second review
 of the handshakes and resets. Row I1 comes from the implementation of release 1.0,
-whose scan enable missed its port budget. The specification already contains each fix. The status column says
+whose scan enable missed its port budget. Rows C1 to C7 come from a review of the leaf-cluster clock
+tree of release 1.2 (the specification's Clock tree section), from the requirements and
+that section alone, with the clock-tree stage's report of a trial on release 1.1's placement. The specification already contains each fix. The status column says
 what has been run so far (commit ``decfa4e`` for the bench, run route-7 for the layout
 and the sign-off after its ECO stage). A row is closed when the run that covers it passes on the signed-off design,
 and a later change to the architecture is reviewed the same way and added here.
@@ -191,3 +193,77 @@ and a later change to the architecture is reviewed the same way and added here.
        run route-9, release 1.1's ``make release`` from an empty build folder at
        ``060e2eb``: setup +2,106 ps at SS and hold +81.2 ps at FF (route 8) on the
        ``scan_en`` paths
+   * - C1
+     - The latest ``clk`` registers at the tree stage are the node-side port registers:
+       ``packer.output_gate`` runs 34.2 ps late on average and 54.5 ps at its worst
+       copy, and the free-running ``packer.skid_valid`` arrives 48.4 ps after the mean
+       of all registers at SS, against a port-register skew limit of 47.1 ps. Balancing
+       against each region's free-running registers cannot see a region that is late
+       as a whole.
+     - serious
+     - Correct a late cluster at its own leaf (a stronger leaf buffer or a smaller
+       cluster), and hold the port registers to the clock's overall mean.
+     - sign-off ``clocks`` (port-register skew at SS, TT and FF) and the layout
+       report's port registers by side, on a routed run
+     - open: run route-10 is the first routed run of the new tree
+   * - C2
+     - The macro lead is set from late arrivals at SS, but macro-input hold is checked
+       at FF, where clock delays are about half, so 60 ps at SS leaves about 30 ps at
+       FF and hold at a macro input of about +10 ps before repair. In the trial two
+       leads ended at 43 ps, since one ``BUFx4`` step (about 35 ps at SS) is wider than
+       the 20 ps window of the line loop.
+     - serious
+     - Set and check the lead at FF, widen the window beyond one buffer step, and stop
+       with an error when a lead ends outside it. The Memories section's hold
+       arithmetic is to be restated at FF.
+     - the macro-lead report at both corners; FF hold at the macro inputs in sign-off
+       ``slack``; hold buffers that lead to macro inputs in the layout report
+     - open
+   * - C3
+     - The tree stage of the trial leaves 9,480 hold buffers, 23% under route 9's
+       12,375 at the same stage, so the layout report's bar of 6,860 hold buffers and
+       its 30 ps bar for ``packer.output_gate`` (34.2 ps) fail the release unless the
+       remaining hold buffers are understood.
+     - moderate
+     - Classify the hold-buffered ends of the new tree (``make probe-hold`` and the
+       study's classes) before a second attempt, and state the targets in the
+       specification.
+     - ``make probe-hold`` and ``make layout-report`` on a routed run, with the figures
+       before and after
+     - open
+   * - C4
+     - Sizing a late copy from ``ICGx1`` to ``ICGx2`` or ``ICGx3`` gains at most 2 ps
+       (33.6, 31.8 and 33.6 ps into one leaf buffer at SS, with the same clock pin),
+       and a ``BUFx4`` in front of an early copy adds about 44 ps, so a copy 20 ps early
+       ends about 24 ps late.
+     - moderate
+     - Correct a late copy at its leaf buffer, buffer an early copy only where it is
+       more than about 30 ps early, and measure at both corners.
+     - the clock-tree stage's gate table, per copy
+     - open
+   * - C5
+     - The 30 ps bar is judged on each gate's mean over its copies, which hides a bad
+       copy (``packer.skid_gate`` 26.2 ps on average, one copy 54.8 ps), and the
+       planted load goes on every copy of a gate.
+     - moderate
+     - Report the worst copy of each gate beside the mean at both corners, and plant a
+       load on one copy as well.
+     - the layout report and its self-test
+     - open
+   * - C6
+     - Each copy's test-enable pin joins the original gate's leaf of the ``scan_en``
+       tree, so one leaf gains up to 75 pins across half the core, which placement
+       repair then mends for slew and capacitance only.
+     - minor
+     - Join each copy to its nearest ``scan_en`` leaf, or build the ``scan_en`` tree
+       after the copies.
+     - sign-off timing of ``shift`` at every clock-gate test pin
+     - open
+   * - C7
+     - The specification's Size table still gives 76 gates and 2,886 clock-tree cells,
+       "two stages below the tree" is false for a copy with a buffer in front, and the
+       integration notes' insertion delays are route 9's.
+     - minor
+     - Restate these from the first routed run of the new tree.
+     - the documents against that run's layout report and sign-off clock figures
+     - open

@@ -391,6 +391,45 @@ Reset notice
    start request low, and accepts no start while the flag is set. The register side
    then lowers the acknowledge.
 
+Clock tree
+----------
+
+Each clock has one tree from its port, and every register sits two stages
+below it. Before the tree is built, the registers of each clock gate and the
+free-running registers of each clock are cut into leaf clusters of at most 32
+registers within 40 um (width plus height), by halving each set across its
+longer side. A gated cluster gets a copy of its gate, with the gate's enable
+and test enable, and a free-running cluster gets a ``BUFx2`` in its place.
+Each copy or stand-in drives one ``BUFx12`` leaf buffer beside the cluster,
+and the leaf buffer drives the cluster. The tree builder then builds the
+trees of the two clock roots alone, with the copies and stand-ins as its
+sinks. The copies are ordinary ``ICGx1`` cells, so the function and the scan
+behaviour of each gate are unchanged, and equivalence checking compares them
+as enables.
+
+The structure follows from the clock groups of release 1.1 (run route-9). The
+tree builder had put the 76 gates on a tree of their own, which left the
+registers' tree at the root, and had built a deep subtree under each gate. At
+SS, a gate's registers then arrived from 28 ps before to 90 ps after the
+free-running registers of the same region, and a path between two gated
+groups shared only the clock's root buffer. Such paths make up most of the
+logic, and OCV at FF then applied to about 230 ps of clock path on each. Of
+the 8,844 ends whose worst hold path ran through a hold buffer, 5,786 were
+flop data pins fed from another gate's group.
+
+The groups are balanced against the free-running registers. A group's offset
+is the mean, over its registers, of each register's clock arrival less the
+mean arrival of the free-running registers of the same clock in its region,
+one of a 4 x 4 grid over the core (a region with fewer than 16 free-running
+registers takes in its neighbours ring by ring). Late arrivals are used at SS
+and early ones at FF. Every gate must be within 30 ps at both corners on the
+routed layout. After the tree is built, a copy more than 15 ps late is sized
+up (``ICGx2``, then ``ICGx3``) and a copy more than 18 ps early gets up to two
+buffers in front of it.
+
+The macros keep their own lines, hung on the tree about 60 ps ahead of their
+bank-side registers as described under Memories.
+
 Scan
 ----
 

@@ -63,6 +63,10 @@ export PRE_RESIZE_TCL = $(URSON_SCRIPTS)/scan_stitch.tcl
 # The SRAM clock pins leave the clock net before the tree is built and join
 # the register tree after it, ahead of their bank-side registers.
 export PRE_CTS_TCL = $(URSON_SCRIPTS)/clock_tree_pre.tcl
+# The clock gates are split into copies with one leaf buffer each before the
+# tree, so the tree is built for the two clock roots alone, with the copies as
+# plain sinks: insertion delay would put them on a tree of their own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -clk_nets {clk reg_clk}
 export POST_CTS_TCL = $(URSON_SCRIPTS)/clock_tree_post.tcl
 
 # Port budgets follow the tree, so the stock repair after the tree is skipped:
@@ -73,7 +77,11 @@ export URSON_SDC_FILE = $(SDC_FILE)
 
 # Repair margins in ps. Route-2 with 10 ps of hold margin and none for setup
 # ended 2.8 ps short of hold at FF and 6.3 ps short of setup at SS on the
-# extracted routes, so both margins cover that step with room to spare.
+# extracted routes. On route-9, of the 26,582 ends within 40 ps of a hold
+# miss at FF after global route, hold on the extracted routes was lower by up
+# to 7.7 ps at the 99th percentile, 14.0 ps at the 99.9th and 20.5 ps at
+# worst. With 6 ps kept at sign-off, 20 ps covers all but the last few ends,
+# which the ECO stage and sign-off see.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 

@@ -93,8 +93,10 @@ finish: route
 # is written again from the same routing. The result is the flow variant
 # eco, which sign-off reads.
 ECO_SCRIPT = $(FLOW_DIR)/scripts/eco.tcl
+# The setup margin is also the floor at which leakage recovery stops: the
+# release 1.2 target for setup at SS after recovery.
 ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 20
 
 eco: finish
 	$(FLOW_STAMPS) prepare

@@ -5,8 +5,8 @@ Each row is one run of the flow or of a part of it. For placement runs, setup sl
 is at SS with ideal clocks before the clock tree, 5% derate and 30 ps uncertainty, and
 hold is the pre-tree figure at SS, not a sign-off figure. For runs that reached GDS,
 slack is the sign-off's, with extracted parasitics and propagated clocks, setup at SS
-and hold at the worst corner, and DRC is the router's violation count. For a run that stopped at global route,
-slack is the flow's own estimate after its repair. Cells are standard cells without
+and hold at the worst corner, and DRC is the router's violation count. For a run that stopped at global route
+or at the clock tree, slack is the flow's own estimate after that stage's repair. Cells are standard cells without
 taps.
 Records of the runs that decided something are listed below the table.
 
@@ -38,3 +38,6 @@ Records:
   release 1.0.
 - ``route-9.rst``: release 1.1, a whole ``make release`` at ``060e2eb`` from an empty
   build folder, which gave route 8's layout and figures again.
+- ``clock-groups.rst``: release 1.1's clock groups and where its hold buffers sit, the
+  flow's hold against sign-off's, and three clock structures tried at the clock-tree
+  stage, the last of which is the leaf-cluster tree.

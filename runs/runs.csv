@@ -18,3 +18,6 @@ route-7,cf8a451,"make release from an empty build folder: GDS, ECO stage (Vt swa
 route-8-abd79e7,cf8a451,"make release from an empty build folder at abd79e7, slack from the flow's routed report; stopped in the ECO stage (tree nets named like their buffers lost their SPEF parasitics; hold pass failed on a port end)",+1.9,0.0,+3.4,0,0,"82,837",,251.8 x 201.4,52.01% at the floorplan
 route-8,cf8a451,"make release at f4d5b19 from placement repair on (stamps); ECO stage (Vt swaps); sign-off at ee1ec31 and with the next commit's configuration; scan_en timed in shift",+8.0,0.0,+6.0,0,0,"82,837","12,756",251.8 x 201.4,52.01% at the floorplan
 route-9,cf8a451,"release 1.1: make release at 060e2eb from an empty build folder: GDS, ECO stage (Vt swaps), sign-off with --release, scripts and hand-off views; same layout and figures as route-8",+8.0,0.0,+6.0,0,0,"82,837","12,756",251.8 x 201.4,52.01% at the floorplan
+cts-lines,cf8a451,"clock tree from route-9's placement: each gate on a private line from a tree buffer of suitable arrival (trial A, runs/clock-groups.rst); rejected, hold repair ended short and hold buffers rose to 14,662",+9.0,,-34.5,,,,,251.8 x 201.4,
+cts-levels,cf8a451,"clock tree from route-9's placement: gates moved up their own branch (trial B); rejected, did not converge (142 ps after ten rounds)",,,,,,,,251.8 x 201.4,
+cts-clusters,cf8a451,"clock tree from route-9's placement: leaf clusters of at most 32 registers, a gate copy or stand-in and a leaf buffer each, tree for the two roots (trial C, the flow since); 9,480 hold buffers after the stage's repair",+10.0,,+15.7,,,,,251.8 x 201.4,

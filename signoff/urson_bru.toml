@@ -45,6 +45,28 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 [power]
 workload = "test=workload,case=workload"
 
+# Release 1.2 targets, tighter than the specification's limits: clock-pin
+# slew, setup at SS after leakage recovery, hold kept at release 1.1's
+# margin, and cell area and power below release 1.1's (12,756 um2, 78.93 mW)
+[limits]
+clock_slew_ps = 54
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12755
+
+[[goal]]
+figure = "power_mw"
+max = 78.9
+
 # Node fields that the specification fixes at zero
 [[allow]]
 what = "constant_output"
