@@ -4,10 +4,9 @@ set block [ord::get_db_block]
 set macro_lead 60.0
 set macro_line_delay 40.0
 
-# Split long clock leaf wires
-# The tree gives gated nets of about 200 sinks or fewer no leaf buffers, so a tree
-# buffer can drive a dozen registers scattered over 100 um with over 60 ps of slew.
-repair_clock_nets -max_wire_length 50
+# No clock wire is split after the tree: each leaf buffer drives one cluster of
+# 40 um at most, and a buffer added on a long net of the tree made every
+# cluster below it about 60 ps late.
 estimate_parasitics -placement
 
 proc net_driver {net} {
@@ -227,45 +226,33 @@ foreach inst [$block getInsts] {
 
 # Balance each clock gate copy against the free-running registers
 # A copy and a free-running stand-in sit alike two stages below the tree,
-# which the tree builder balances, so most copies come within 10 ps. A copy
-# more than 15 ps late is sized up, at most twice (ICGx2, then ICGx3), and a
-# copy more than 18 ps early gets a buffer in front of it, at most two. Only
-# the copy's own stage changes, since moving copies up the tree loaded its
-# nets and made every copy below them late. Each round measures again.
-set late_tolerance 15.0
-set early_tolerance 18.0
+# so most copies come within 10 ps. A copy more than 25 ps early gets a
+# buffer in front of it (about 35 ps at SS), at most two. A late copy is
+# left as it is: a stronger gate is no faster into one leaf buffer, a
+# stronger leaf buffer slows the gate more than it gains, and copies moved up
+# the tree loaded its nets and made every copy below them late. Each round
+# measures again.
+set early_tolerance 25.0
 set ::clock_lines [dict create]
 set gate_lines [dict create]
-set gate_levels [dict create]
 set initial_offsets [gate_offsets $groups]
 foreach gate [dict keys $initial_offsets] {
   dict set ::clock_lines $gate 0
   dict set gate_lines $gate {}
-  dict set gate_levels $gate 0
 }
 set offsets $initial_offsets
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set moved 0
   foreach gate [lsort [dict keys $offsets]] {
-    set offset [dict get $offsets $gate]
     set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm CLK]
-    set lines [dict get $gate_lines $gate]
-    set head [expr {[llength $lines] ? [[lindex $lines 0] findITerm A] : $clock_pin}]
-    if {$offset > $late_tolerance && [dict get $gate_levels $gate] < 2} {
-      set stronger [dict get {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R} \
-        [[$inst getMaster] getName]]
-      $inst swapMaster [[ord::get_db] findMaster $stronger]
-      dict incr gate_levels $gate
-      incr moved
-    } elseif {$offset < -$early_tolerance && [llength $lines] < 2} {
-      dict lappend gate_lines $gate [clock_buffer $inst CLK [$clock_pin getNet]]
+    if {[dict get $offsets $gate] < -$early_tolerance && [llength [dict get $gate_lines $gate]] < 2} {
+      dict lappend gate_lines $gate [clock_buffer $inst CLK [[$inst findITerm CLK] getNet]]
       incr moved
     }
   }
   estimate_parasitics -placement
   set offsets [gate_offsets $groups]
-  puts [format "Clock gate round %d: %d copies changed, worst offset %.1f ps" $round $moved \
+  puts [format "Clock gate round %d: %d copies buffered, worst offset %.1f ps" $round $moved \
     [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]]
   if {!$moved} {
     break
@@ -280,7 +267,7 @@ foreach copy [dict keys $offsets] {
   regsub {_clone_[0-9]+$} $copy {} gate
   set registers [llength [dict get $groups $copy]]
   dict lappend by_gate $gate [list $registers [dict get $offsets $copy] [dict get $initial_offsets $copy] \
-    [dict get $gate_levels $copy] [llength [dict get $gate_lines $copy]]]
+    0 [llength [dict get $gate_lines $copy]]]
 }
 foreach gate [lsort [dict keys $by_gate]] {
   set entries [dict get $by_gate $gate]
@@ -288,8 +275,8 @@ foreach gate [lsort [dict keys $by_gate]] {
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {expr {[lindex $entry 0] * [lindex $entry 1]}}]] / $registers}]
   set before [expr {[tcl::mathop::+ {*}[lmap entry $entries {expr {[lindex $entry 0] * [lindex $entry 2]}}]] / $registers}]
   set worst [tcl::mathfunc::max {*}[lmap entry $entries {expr {abs([lindex $entry 1])}}]]
-  puts [format "%-48s %4d registers, %3d copies, %3d sized up, %3d buffered, %6.1f ps from the free-running registers (worst copy %5.1f), was %6.1f ps" \
-    $gate $registers [llength $entries] [llength [lmap entry $entries {expr {[lindex $entry 3] ? 1 : [continue]}}]] \
+  puts [format "%-48s %4d registers, %3d copies, %3d buffered, %6.1f ps from the free-running registers (worst copy %5.1f), was %6.1f ps" \
+    $gate $registers [llength $entries] \
     [llength [lmap entry $entries {expr {[lindex $entry 4] ? 1 : [continue]}}]] $mean $worst $before]
 }
 

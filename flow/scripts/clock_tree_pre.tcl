@@ -89,7 +89,39 @@ proc centroid {cluster} {
   return [list $x $y]
 }
 
+# Leaves of the scan enable tree, by the place of their buffer
+set ::scan_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_tree_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      set box [$inst getBBox]
+      lappend ::scan_leaves [list $net [$box xMin] [$box yMin]]
+      break
+    }
+  }
+}
+if {![llength $::scan_leaves]} {
+  utl::error FLW 935 "No leaves of the scan enable tree found"
+}
+proc nearest_leaf {x y} {
+  set best ""
+  foreach leaf $::scan_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Copies of each gate
+# A copy takes its test enable from the nearest leaf of the scan enable tree,
+# since the gate's own leaf was built for the sinks near the gate.
 set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set copies 0
 foreach gate $gates {
@@ -102,9 +134,10 @@ foreach gate $gates {
       set copy_net $gated_net
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
-      foreach pin {CLK ENA SE} {
+      foreach pin {CLK ENA} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
+      [$copy findITerm SE] connect [nearest_leaf $x $y]
       set copy_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
       $copy_net setSigType CLOCK
       [$copy findITerm GCLK] connect $copy_net
