@@ -394,18 +394,20 @@ Reset notice
 Clock tree
 ----------
 
-Each clock has one tree from its port, and every register sits two stages
-below it. Before the tree is built, the registers of each clock gate and the
-free-running registers of each clock are cut into leaf clusters of at most 32
-registers within 40 um (width plus height), by halving each set across its
-longer side. A gated cluster gets a copy of its gate, with the gate's enable
-and test enable, and a free-running cluster gets a ``BUFx2`` in its place.
-Each copy or stand-in drives one ``BUFx12`` leaf buffer beside the cluster,
-and the leaf buffer drives the cluster. The tree builder then builds the
-trees of the two clock roots alone, with the copies and stand-ins as its
-sinks. The copies are ordinary ``ICGx1`` cells, so the function and the scan
-behaviour of each gate are unchanged, and equivalence checking compares them
-as enables.
+Each clock has one tree from its port, and every register sits two stages below
+it, or three where a gate copy has a buffer in front. Before the tree is built,
+the registers of each clock gate and the free-running registers of each clock
+are cut into leaf clusters of at most 32 registers within 40 um (width plus
+height), by halving each set across its longer side. A gated cluster gets a copy
+of its gate, with the gate's enable, and a free-running cluster gets a ``BUFx2``
+in its place. Each copy or stand-in drives one ``BUFx12`` leaf buffer beside the
+cluster, and the leaf buffer drives the cluster. A copy takes its test enable
+from the nearest leaf of the ``scan_en`` tree. The tree builder then builds the
+trees of the two clock roots alone, with the copies and stand-ins as its sinks,
+and no clock wire is split after it, since a buffer added on a long net of the
+tree makes every cluster below it late. The copies are ordinary ``ICGx1`` cells,
+so the function and the scan behaviour of each gate are unchanged, and
+equivalence checking compares them as enables.
 
 The structure follows from the clock groups of release 1.1 (run route-9). The
 tree builder had put the 76 gates on a tree of their own, which left the
@@ -423,9 +425,11 @@ mean arrival of the free-running registers of the same clock in its region,
 one of a 4 x 4 grid over the core (a region with fewer than 16 free-running
 registers takes in its neighbours ring by ring). Late arrivals are used at SS
 and early ones at FF. Every gate must be within 30 ps at both corners on the
-routed layout. After the tree is built, a copy more than 15 ps late is sized
-up (``ICGx2``, then ``ICGx3``) and a copy more than 18 ps early gets up to two
-buffers in front of it.
+routed layout, and hold buffers may be at most half of release 1.1's 13,721.
+After the tree is built, a copy more than 25 ps early gets up to two buffers
+in front of it. A late copy is left as it is: a stronger gate is no faster
+into one leaf buffer, and a stronger leaf buffer slows the gate more than it
+gains.
 
 The macros keep their own lines, hung on the tree about 60 ps ahead of their
 bank-side registers as described under Memories.

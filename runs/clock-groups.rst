@@ -5,8 +5,8 @@ This study measures the clock groups of release 1.1 (run route-9) and tries thre
 structures at the clock-tree stage. Each trial starts from route 9's placed database
 (``3_place.odb``, whose global placement has the SHA-1 prefix ``96e1ec0a96e6``), runs
 the flow's clock-tree stage with its repair on 8 threads, and is judged on the stage's
-own report with placement parasitics. The last structure is the one that the flow now
-builds (run route-10).
+own report with placement parasitics. The leaf-cluster tree of trial C, in the second
+form of trial E, is the one that the flow now builds (run route-11).
 
 Release 1.1 measured
 --------------------
@@ -115,11 +115,23 @@ Trials at the clock tree
      - not run
      - not run
      - not run
-   * - C: leaf clusters with gate copies (the flow now)
+   * - C: leaf clusters with gate copies, long tree wires split after the tree, late
+       copies sized up
      - -17 to +34 ps
      - 9,480
      - +10.0 / +15.7 ps
      - 422 to 512 ps
+   * - D: as C, late copies with a stronger leaf buffer, late last-level tree buffers
+       moved one level up
+     - -14 to +41 ps
+     - not run to the end
+     - not run
+     - not run
+   * - E: as C, no wire split after the tree, no sizing (the flow now)
+     - -13 to +21 ps
+     - 9,302
+     - +13.9 / +16.7 ps
+     - 489 to 558 ps
 
 Trial A balanced the means but lost the common clock path: each line left the tree at
 a different point, often near the root, so paths between gated groups carried more OCV
@@ -154,5 +166,22 @@ copies. Two gates stay over 30 ps at the tree stage (``packer.output_gate`` +34.
 ``box_store.bank[1].wdata_gate`` +29.0 ps), and the hold buffers (9,480 before global
 route) stay above the target of 6,860.
 
-Not run here: global route of any trial, and trial C with scan chains reordered by
-cluster. Route 10 takes trial C through to GDS and sign-off.
+The late copies of trial C sat at the east edge. Their tree leaves
+(``clkbuf_leaf_106_clk`` to ``clkbuf_leaf_109_clk``) were driven by ``wire12290``, a
+buffer that the flow's split of long clock wires (``repair_clock_nets -max_wire_length
+50``) had added on a long net of the tree, so every cluster below it arrived about 60 ps
+after the others. Trial D kept the split: a stronger leaf buffer slowed its copy, since
+the gate then drives a larger input, and moving the late tree buffers up one level left
+them behind the long wire. Trial E drops the split, which release 1.1 needed only
+because the tree drove registers over 100 um; each leaf buffer now drives one cluster of
+40 um at most. It also gives each copy's test enable from the nearest leaf of the
+``scan_en`` tree, since the gate's own leaf was built for the sinks near the gate.
+
+Run route-10 took trial C (commit ``c29a319``) from synthesis; its global placement again
+had the SHA-1 prefix ``96e1ec0a96e6``, and its clock-tree stage equalled trial C. At
+global route, hold repair found 638 ends under its margin and inserted 8 hold buffers
+(1,346 in route 9), and setup after repair was +10.3 ps. It was stopped at the start of
+detailed routing in favour of trial E, run route-11 (commit ``693391c``).
+
+Not run here: trial E at global route outside route-11, and scan chains reordered by
+cluster (same-gate scan inputs took 2,680 buffered ends in trial C).

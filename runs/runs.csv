@@ -21,3 +21,6 @@ route-9,cf8a451,"release 1.1: make release at 060e2eb from an empty build folder
 cts-lines,cf8a451,"clock tree from route-9's placement: each gate on a private line from a tree buffer of suitable arrival (trial A, runs/clock-groups.rst); rejected, hold repair ended short and hold buffers rose to 14,662",+9.0,,-34.5,,,,,251.8 x 201.4,
 cts-levels,cf8a451,"clock tree from route-9's placement: gates moved up their own branch (trial B); rejected, did not converge (142 ps after ten rounds)",,,,,,,,251.8 x 201.4,
 cts-clusters,cf8a451,"clock tree from route-9's placement: leaf clusters of at most 32 registers, a gate copy or stand-in and a leaf buffer each, tree for the two roots (trial C, the flow since); 9,480 hold buffers after the stage's repair",+10.0,,+15.7,,,,,251.8 x 201.4,
+cts-tree-leaves,cf8a451,"clock tree from route-9's placement: as cts-clusters, late copies with stronger leaf buffers, late last-level tree buffers moved up (trial D); rejected, gates -14 to +41 ps",,,,,,,,251.8 x 201.4,
+cts-no-split,cf8a451,"clock tree from route-9's placement: as cts-clusters without the split of long clock wires after the tree and without sizing (trial E, the flow since 693391c); gates -13 to +21 ps, 9,302 hold buffers after the stage's repair",+13.9,,+16.7,,,,,251.8 x 201.4,
+route-10,cf8a451,"make signoff at c29a319 from synthesis (trial C's tree): global route repaired, 8 hold buffers added there; stopped at the start of detailed routing for route-11",+10.3,,+20.0,0,,,,251.8 x 201.4,52.01% at the floorplan
