@@ -25,29 +25,27 @@ puts "Detached [llength $::detached_macro_clocks] macro clock pins from the cloc
 # builder gives each gate a deep subtree of its own that leaves the registers'
 # tree at the root, so paths between gated groups carry the OCV of almost the
 # whole insertion delay. Instead, each gate's registers, and each clock's
-# free-running registers, are cut into clusters of at most 32 within 40 um.
-# A gated cluster gets a copy of its gate, and a free-running cluster a small
+# free-running registers, were cut into clusters of at most 32 within 40 um
+# when the scan chains were stitched, and each register kept its cluster. A
+# gated cluster gets a copy of its gate, and a free-running cluster a small
 # buffer in its place, then one leaf buffer each. Every register thus sits two
 # stages below the tree, whose sinks are the copies and the stand-in buffers
-# alone. The copies share the gate's enable and test enable.
-set cluster_sinks 32
-set cluster_span 40000
+# alone. The copies share the gate's enable.
 set ::leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
 set stand_in_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
-proc split_cluster {items sinks span} {
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $sinks && $width + $height <= $span} {
-    return [list $items]
+# The clusters that scan stitching chose and kept on each register
+proc stored_clusters {items} {
+  set clusters [dict create]
+  foreach item $items {
+    set inst [[lindex $item 0] getInst]
+    set property [odb::dbIntProperty_find $inst leaf_cluster]
+    if {$property eq "NULL"} {
+      utl::error FLW 936 "[$inst getName] has no leaf cluster"
+    }
+    dict lappend clusters [$property getValue] $item
   }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $sinks $span] \
-    [split_cluster [lrange $sorted $half end] $sinks $span]]
+  return [dict values $clusters]
 }
 
 proc place_at {inst x y} {
@@ -127,7 +125,7 @@ set copies 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set index 0
-  foreach cluster [split_cluster [register_sinks $gated_net] $cluster_sinks $cluster_span] {
+  foreach cluster [stored_clusters [register_sinks $gated_net]] {
     lassign [centroid $cluster] x y
     if {$index == 0} {
       set copy $gate
@@ -154,7 +152,7 @@ set stand_ins 0
 foreach port {clk reg_clk} {
   set clock_net [[$block findBTerm $port] getNet]
   set index 0
-  foreach cluster [split_cluster [register_sinks $clock_net] $cluster_sinks $cluster_span] {
+  foreach cluster [stored_clusters [register_sinks $clock_net]] {
     lassign [centroid $cluster] x y
     set stand_in [odb::dbInst_create $block $stand_in_master "${port}_free_$index"]
     set stand_in_net [odb::dbNet_create $block "${port}_free_${index}_net"]

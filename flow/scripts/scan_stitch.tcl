@@ -76,10 +76,15 @@ proc serpentine {flops band} {
   return $order
 }
 
-# Order a domain by clock gate, then by location within each gate's group
-# Neighbours in a chain then share a branch of the tree. Across branches the
-# tree leaves up to 150 ps of skew, and in a chain ordered by location alone
-# about 5,000 hops missed hold, more than hold repair could buffer.
+# Order a domain by clock gate, then by leaf cluster within each gate's group
+# The clock tree gives each cluster of a gate's registers a copy of the gate
+# and one leaf buffer, so neighbours in a chain share their clock down to the
+# leaf wherever they share a cluster. Each register keeps its cluster as the
+# property leaf_cluster, which the clock tree stage reads. Clusters follow a
+# serpentine of their centres in bands of 40 um, and flops a serpentine within
+# their cluster.
+source [file join [file dirname [info script]] leaf_clusters.tcl]
+set ::next_cluster 0
 proc domain_order {flops band} {
   set groups [dict create]
   foreach flop $flops {
@@ -95,7 +100,19 @@ proc domain_order {flops band} {
   }
   set order {}
   foreach centre [lsort -integer -index 1 $centres] {
-    lappend order {*}[serpentine [dict get $groups [lindex $centre 0]] $band]
+    set clusters {}
+    foreach cluster [leaf_clusters [dict get $groups [lindex $centre 0]]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 1}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap flop $cluster {lindex $flop 2}]] / [llength $cluster]}]
+      foreach flop $cluster {
+        odb::dbIntProperty_create [lindex $flop 0] leaf_cluster $::next_cluster
+      }
+      incr ::next_cluster
+      lappend clusters [list $cluster $x $y [lindex [lindex $cluster 0] 3]]
+    }
+    foreach cluster [serpentine $clusters [expr {int(40 * $band / 2.16)}]] {
+      lappend order {*}[serpentine [lindex $cluster 0] $band]
+    }
   }
   return $order
 }

@@ -27,7 +27,7 @@ STAGES = [
     ("pdn", ["flow/scripts/pdn.tcl"], ["2_4_floorplan_pdn.odb", "2_floorplan.odb", "2_floorplan.sdc"]),
     ("place", ["flow/scripts/global_place.tcl"],
      ["3_1_place_gp_skip_io.odb", "3_2_place_iop.odb", "3_3_place_gp.odb"]),
-    ("scan", ["flow/scripts/scan_stitch.tcl", "flow/scripts/scan_enable_tree.tcl"],
+    ("scan", ["flow/scripts/scan_stitch.tcl", "flow/scripts/scan_enable_tree.tcl", "flow/scripts/leaf_clusters.tcl"],
      ["3_4_place_resized.odb", "scan_chains.txt"]),
     ("detail_place", [], ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"]),
     ("cts", ["flow/scripts/clock_tree_pre.tcl", "flow/scripts/clock_tree_post.tcl",
