@@ -395,19 +395,22 @@ Clock tree
 ----------
 
 Each clock has one tree from its port, and every register sits two stages below
-it, or three where a gate copy has a buffer in front. Before the tree is built,
-the registers of each clock gate and the free-running registers of each clock
-are cut into leaf clusters of at most 32 registers within 40 um (width plus
-height), by halving each set across its longer side. A gated cluster gets a copy
-of its gate, with the gate's enable, and a free-running cluster gets a ``BUFx2``
-in its place. Each copy or stand-in drives one ``BUFx12`` leaf buffer beside the
-cluster, and the leaf buffer drives the cluster. A copy takes its test enable
-from the nearest leaf of the ``scan_en`` tree. The tree builder then builds the
-trees of the two clock roots alone, with the copies and stand-ins as its sinks,
-and no clock wire is split after it, since a buffer added on a long net of the
-tree makes every cluster below it late. The copies are ordinary ``ICGx1`` cells,
-so the function and the scan behaviour of each gate are unchanged, and
-equivalence checking compares them as enables.
+it, or three where a gate copy has a buffer in front. When the scan chains are
+stitched, the registers of each clock gate and the free-running registers of each
+clock are cut into leaf clusters of at most 32 registers within 40 um (width plus
+height), by halving each set across its longer side, and each register keeps its
+cluster in the layout database. The chains visit a gate's clusters one after
+another, so that chain neighbours share their clock down to the leaf. Before the
+tree is built, a gated cluster gets a copy of its gate, with the gate's enable,
+and a free-running cluster gets a ``BUFx2`` in its place. Each copy or stand-in
+drives one ``BUFx12`` leaf buffer beside the cluster, and the leaf buffer drives
+the cluster. A copy takes its test enable from the nearest leaf of the
+``scan_en`` tree. The tree builder then builds the trees of the two clock roots
+alone, with the copies and stand-ins as its sinks, and no clock wire is split
+after it, since a buffer added on a long net of the tree makes every cluster
+below it late. The copies are ordinary ``ICGx1`` cells, so the function and the
+scan behaviour of each gate are unchanged, and equivalence checking compares them
+as enables.
 
 The structure follows from the clock groups of release 1.1 (run route-9). The
 tree builder had put the 76 gates on a tree of their own, which left the
@@ -438,12 +441,12 @@ Scan
 ----
 
 The design has full scan. After synthesis each flop is replaced by an ``SDFHx*`` scan
-flop and the flops are stitched by location into eight chains, one clock domain to a
-chain. Chains 0 to 6 are on ``clk`` and chain 7 on ``reg_clk``, with ``scan_in[n]`` and
-``scan_out[n]`` for chain *n*. ASAP7 scan flops have only an inverted output. Each
-chain therefore inverts between its flops, and the pattern tools must follow that
-polarity. The scan ports stand in the RTL with ``scan_out`` tied low and are connected
-by the stitching step. During shift ``scan_en`` holds all clock gates open.
+flop and the flops are stitched by clock gate and leaf cluster into eight chains, one
+clock domain to a chain. Chains 0 to 6 are on ``clk`` and chain 7 on ``reg_clk``, with
+``scan_in[n]`` and ``scan_out[n]`` for chain *n*. ASAP7 scan flops have only an inverted
+output. Each chain therefore inverts between its flops, and the pattern tools must
+follow that polarity. The scan ports stand in the RTL with ``scan_out`` tied low and are
+connected by the stitching step. During shift ``scan_en`` holds all clock gates open.
 
 Size
 ----

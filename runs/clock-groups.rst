@@ -5,8 +5,8 @@ This study measures the clock groups of release 1.1 (run route-9) and tries thre
 structures at the clock-tree stage. Each trial starts from route 9's placed database
 (``3_place.odb``, whose global placement has the SHA-1 prefix ``96e1ec0a96e6``), runs
 the flow's clock-tree stage with its repair on 8 threads, and is judged on the stage's
-own report with placement parasitics. The leaf-cluster tree of trial C, in the second
-form of trial E, is the one that the flow now builds (run route-11).
+own report with placement parasitics. The leaf-cluster tree of trial C, in the form of
+trial F, is the one that the flow now builds (run route-12).
 
 Release 1.1 measured
 --------------------
@@ -127,11 +127,17 @@ Trials at the clock tree
      - not run to the end
      - not run
      - not run
-   * - E: as C, no wire split after the tree, no sizing (the flow now)
+   * - E: as C, no wire split after the tree, no sizing
      - -13 to +21 ps
      - 9,302
      - +13.9 / +16.7 ps
      - 489 to 558 ps
+   * - F: as E, clusters chosen at scan stitching and chains ordered by cluster (the
+       flow now)
+     - -13 to +14 ps
+     - 6,578
+     - +14.2 / +16.7 ps
+     - 481 to 541 ps
 
 Trial A balanced the means but lost the common clock path: each line left the tree at
 a different point, often near the root, so paths between gated groups carried more OCV
@@ -183,5 +189,28 @@ global route, hold repair found 638 ends under its margin and inserted 8 hold bu
 (1,346 in route 9), and setup after repair was +10.3 ps. It was stopped at the start of
 detailed routing in favour of trial E, run route-11 (commit ``693391c``).
 
-Not run here: trial E at global route outside route-11, and scan chains reordered by
-cluster (same-gate scan inputs took 2,680 buffered ends in trial C).
+Trial E kept the classes of trial C: of the ends within 40 ps of a hold miss at FF,
+3,246 data pins fed from another gate's group and 2,699 scan inputs fed from the same
+gate's group ran through a hold buffer. The scan inputs were left because the chains,
+ordered by gate and then in rows across the whole group, crossed from one cluster to
+the next about twice a row, so chain neighbours sat under different copies. Trial F
+cuts the clusters when the chains are stitched, keeps each register's cluster in the
+database (the property ``leaf_cluster``), and lets each chain visit a gate's clusters
+one after another; the clock-tree stage then reads the clusters instead of cutting
+them again after placement repair. Placement repair and detailed placement were run
+again from route 9's global placement, and the chains kept their lengths and end
+registers:
+
+.. code-block:: text
+
+   Leaf clusters: 76 gates with 813 copies added, 69 free-running clusters
+   Clock gate round 0: 1 copies buffered, worst offset 24.9 ps
+   clk      16960 registers, insertion slow  480.8 to  540.7 ps (mean  512.4), fast  227.6 to  263.9 ps (mean  243.3)
+   worst slack max 14.23
+   worst slack min 16.71
+   Hold buffers: 6578, cells added by repair: 6584
+
+Run route-11 took trial E (commit ``693391c``) from the clock tree: its tree stage
+equalled trial E, global route added 7 hold buffers and ended at +10.3 ps of setup.
+It was stopped in detailed routing in favour of trial F, run route-12 (commit
+``e66fc8f``), which restarts at placement repair.
