@@ -75,7 +75,7 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 LAYOUT_ODB ?= $(PLACED_ODB)
 LAYOUT_SPEF ?=
 
-.PHONY: xcheck scan-shift layout-report
+.PHONY: xcheck scan-shift layout-report power-shares
 
 # Four-state reset check on RTL with Icarus
 xcheck:
@@ -93,3 +93,10 @@ layout_spef = $(if $(LAYOUT_SPEF),--spef $(LAYOUT_SPEF))
 layout-report:
 	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) $(layout_spef)
 	$(PYTHON) scripts/layout_report.py $(LAYOUT_ODB) $(layout_spef) --self-test
+
+# Sign-off's power at TT on the workload by cell class (macros, flops, clock
+# tree, hold buffers, other logic), from its table of power by instance; the
+# macros' 3.5 mW each is the one that the limits add to their Liberty power
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+power-shares:
+	openroad -python -exit scripts/power_shares.py $(ECO_RESULTS)/6_final.odb $(POWER_TABLE) 3.5
