@@ -50,6 +50,7 @@ PATTERNS = {
                                   r"spread_ps ([\d.-]+)$"),
     "clock_group": re.compile(r"^clock_group (SS|FF) (\S+) (\S+) registers (\d+) mean_ps ([\d.-]+) "
                               r"spread_ps ([\d.-]+) from_free_ps ([\d.-]+)$"),
+    "clock_copy": re.compile(r"^clock_copy (SS|FF) (\S+) (\S+) copies (\d+) worst (\S+) from_free_ps ([\d.-]+)$"),
     "gate_load": re.compile(r"^self-test loaded (\S+) output (\S+) with 60 fF$"),
     "done": re.compile(r"^done$"),
 }
@@ -223,6 +224,14 @@ def judge(typical, timed):
         print(f"  clock groups at {corner} (registers, mean, spread, offset from the free-running registers):")
         for clock, group, registers, mean, spread, offset in groups:
             print(f"    {clock:8s} {group:52s} {registers:>5s} {mean:>7s} {spread:>6s} {offset:>7s} ps")
+        copies = {(values[1], values[2]): values[3:] for values in results.get("clock_copy", [])}
+        if copies:
+            print(f"  worst copy of each gate at {corner} (copies, offset from the free-running registers):")
+            for (clock, gate), (count, copy, offset) in sorted(copies.items()):
+                print(f"    {clock:8s} {gate:52s} {count:>4s} {offset:>7s} ps ({copy})")
+            worst_copy = max(copies.values(), key=lambda values: abs(float(values[2])))
+            figures[f"copy_offset_{corner}_ps"] = float(worst_copy[2])
+            print(f"  worst copy at {corner}: {worst_copy[1]}, {worst_copy[2]} ps (reported, no bar)")
         worst = max(gates, key=lambda values: abs(float(values[5])))
         figures[f"gate_offset_{corner}_ps"] = float(worst[5])
         print(f"  worst gate at {corner}: {worst[1]} on {worst[0]}, {worst[5]} ps (at most {GATE_OFFSET_MAX_PS:g})")

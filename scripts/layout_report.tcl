@@ -421,8 +421,7 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      regsub {_clone_[0-9]+$} [$inst getName] {} gate
-      return $gate
+      return [$inst getName]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return ""
@@ -460,7 +459,7 @@ if {$self_test eq "gate_load"} {
 }
 set arrival_property [expr {$corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise"}]
 set group_members [dict create]
-set group_clock [dict create]
+set copy_members [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -484,7 +483,10 @@ foreach inst [$block getInsts] {
   }
   set clock [get_name [lindex $clocks 0]]
   set arrival [get_property $pin $arrival_property]
-  dict lappend group_members $clock/$group [list $arrival [region_of $inst]]
+  set region [region_of $inst]
+  dict lappend copy_members $clock/$group [list $arrival $region]
+  regsub {_clone_[0-9]+$} $group {} group
+  dict lappend group_members $clock/$group [list $arrival $region]
 }
 set free_arrivals [dict create]
 foreach key [dict keys $group_members] {
@@ -555,6 +557,32 @@ foreach key [lsort [dict keys $group_members]] {
     $corner $clock $group [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [expr {[lindex $values end] - [lindex $values 0]}] \
     [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]]
+}
+
+# The worst copy of each gate, as the same offset over the copy's registers
+set worst_copies [dict create]
+set copy_counts [dict create]
+foreach key [dict keys $copy_members] {
+  lassign [split $key /] clock copy
+  if {$copy in {free macros}} {
+    continue
+  }
+  set differences [lmap member [dict get $copy_members $key] {
+    lassign $member arrival region
+    expr {$arrival - [dict get $free_region_means $clock/$region]}
+  }]
+  set offset [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]
+  regsub {_clone_[0-9]+$} $copy {} gate
+  if {![dict exists $worst_copies $clock/$gate] || abs($offset) > abs([lindex [dict get $worst_copies $clock/$gate] 1])} {
+    dict set worst_copies $clock/$gate [list $copy $offset]
+  }
+  dict incr copy_counts $clock/$gate
+}
+foreach key [lsort [dict keys $worst_copies]] {
+  lassign [split $key /] clock gate
+  lassign [dict get $worst_copies $key] copy offset
+  puts [format "layout_report: clock_copy %s %s %s copies %d worst %s from_free_ps %.1f" $corner $clock $gate \
+    [dict get $copy_counts $key] $copy $offset]
 }
 
 puts "layout_report: done"
