@@ -41,3 +41,4 @@ Records:
 - ``clock-groups.rst``: release 1.1's clock groups and where its hold buffers sit, the
   flow's hold against sign-off's, and three clock structures tried at the clock-tree
   stage, the last of which is the leaf-cluster tree.
+- ``route-12.rst``: the leaf-cluster tree routed and signed off, against release 1.1.

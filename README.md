@@ -10,14 +10,26 @@ core clock of 1.0625 GHz at SS (0.63 V, 100 C).
 
 ![Layout](doc/layout.png)
 
-The routed layout of release 1.1 (runs route-8 and route-9, the same layout; RTL commit `cf8a451`),
-with `scan_en` timed in `shift`, after its ECO stage, drawn by `scripts/layout_picture.py`.
+The routed layout of run route-12 (commit `e66fc8f`, RTL commit `cf8a451`, the leaf-cluster
+clock tree of release 1.2 in preparation), after its ECO stage, drawn by `scripts/layout_picture.py`.
 Box banks stand
 along the north and south edges, the staging macros at the east end, and the north-east
 keep-out is outlined. Colours mark the units whose cells kept their names (leaf bounds
 orange-yellow, sequencer and arbiter blue, box-store registers green, crossbar yellow,
 merge pink, quantizer orange, packer purple). Light grey is logic that flat synthesis
 left unnamed, buffers of the clock tree and of hold repair among it.
+
+## Release 1.2, in preparation
+
+The flow now builds a leaf-cluster clock tree (specification, Clock tree section): each
+gate is copied per cluster of at most 32 registers, every register sits two stages
+below one tree, and the scan chains visit the clusters in turn. Run route-12 at
+`e66fc8f` ([runs/route-12.rst](runs/route-12.rst)) routed it: setup +20.2 ps at SS,
+hold +11.9 ps at FF, clock-pin slew 52.3 ps, 75,514 cells and 11,919 um² of cell area,
+all gates within 24.4 ps of the free-running registers; sign-off passes every check but
+the power goal (79.62 mW against 78.9), and the layout report fails on 7,132 hold
+buffers against 6,860. Release 1.2 is not made yet; the figures and the picture above
+the table are route-12's where so marked, and the targets table below is release 1.1's.
 
 ## Release 1.1
 
@@ -64,7 +76,9 @@ The RTL is frozen at commit `cf8a451`, and the outline with it: a core of
 251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um², a locked goal), fixed
 in `flow/config.mk` (see the specification's RTL freeze section).
 
-Open: see the open items below and the integration notes' Known limits section.
+Open: release 1.2 (the clock structure); after route-12 the hold-buffer and power
+targets are missed, `make release` has not run on it, and the integration notes still
+give release 1.1's clocks. See also the integration notes' Known limits section.
 
 Targets against measured results. Figures come from run route-9, release 1.1's
 `make release` at `060e2eb` ([runs/route-9.rst](runs/route-9.rst)), on the layout
