@@ -101,9 +101,11 @@ set handshake_stages [get_pins regs.*_crossing.*_sync.first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $handshake_stages
 set_false_path -hold -to $handshake_stages
 
-# The configuration words are held while the start request is raised and are
-# captured in the core only after its synchronized request: bound, no hold.
-set configuration_sources [get_cells {regs.node_base[* regs.leaf_count[* regs.parent_count[*}]
+# The core captures the copy of the configuration words taken at a start's
+# launch, only after its synchronized request. The copy changes only at the
+# next launch, which waits until the core's answer to the previous start has
+# returned to zero, a start held across a register reset included: bound, no hold.
+set configuration_sources [get_cells {regs.launch_node_base[* regs.launch_leaf_count[* regs.launch_parent_count[*}]
 set configuration_captures [get_cells regs.cfg_*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $configuration_sources -to $configuration_captures
 set_false_path -hold -from $configuration_sources -to $configuration_captures

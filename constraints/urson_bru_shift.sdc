@@ -103,9 +103,10 @@ set handshake_stages [get_pins regs.*_crossing.*_sync.first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $handshake_stages
 set_false_path -hold -to $handshake_stages
 
-# The configuration words cross to the core only under the synchronized start
-# request: bound, no hold.
-set configuration_sources [get_cells {regs.node_base[* regs.leaf_count[* regs.parent_count[*}]
+# The copy of the configuration words taken at a start's launch crosses to
+# the core only under the synchronized start request, and changes only at the
+# next launch, after the core's answer has returned to zero: bound, no hold.
+set configuration_sources [get_cells {regs.launch_node_base[* regs.launch_leaf_count[* regs.launch_parent_count[*}]
 set configuration_captures [get_cells regs.cfg_*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $configuration_sources -to $configuration_captures
 set_false_path -hold -from $configuration_sources -to $configuration_captures

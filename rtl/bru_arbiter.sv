@@ -108,6 +108,8 @@ module bru_arbiter #(
   logic                  window_open;
   logic [3:0]            next_claim_hit;
   logic [3:0]            next_read_hit;
+  logic [3:0]            next_open;
+  logic [3:0]            next_highest;
   logic [3:0]            next_grant;
   logic                  retire;
   logic                  load_current;
@@ -193,9 +195,13 @@ module bru_arbiter #(
   // Grant the current parent's children
   assign current_grant = current_pending & ~write_hit & ~read_hit & {4{reads_allowed}};
 
-  // Grant the prefetched parent into banks that nothing else claims
+  // Grant the prefetched parent into banks that nothing else claims. Its
+  // last child waits for the cycle after the current parent's last child:
+  // when every pending child could go, the highest-numbered one waits.
   assign window_open = WINDOW & reads_allowed & current_valid & next_valid & ~current_level_end;
-  assign next_grant = next_pending & ~next_claim_hit & ~next_read_hit & {4{window_open}};
+  assign next_open = next_pending & ~next_claim_hit & ~next_read_hit & {4{window_open}};
+  assign next_highest = next_pending & ~{1'b0, next_pending[3], |next_pending[3:2], |next_pending[3:1]};
+  assign next_grant = next_open & ~((next_open == next_pending) ? next_highest : 4'b0000);
 
   // Retire the parent when its last read is granted
   assign retire = current_valid & reads_allowed & (&(~current_pending | current_grant));

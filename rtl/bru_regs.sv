@@ -41,6 +41,7 @@ module bru_regs #(
   // Register side
   logic         acknowledge;
   logic         start_request;
+  logic         start_held;
   logic         snapshot_request;
   logic         notice_ack;
   logic         start_refused;
@@ -48,6 +49,9 @@ module bru_regs #(
   logic [31:0]  node_base;
   logic [9:0]   leaf_count;
   logic [9:0]   parent_count;
+  logic [31:0]  launch_node_base;
+  logic [9:0]   launch_leaf_count;
+  logic [9:0]   launch_parent_count;
   logic [1:0]   start_answer_sync;
   logic         snapshot_ack_sync;
   logic         notice_sync;
@@ -57,6 +61,8 @@ module bru_regs #(
   logic         local_finish;
   logic         start_launch;
   logic         snapshot_launch;
+  logic         start_answered;
+  logic         held_answered;
   logic         start_accepted;
   logic         start_refused_now;
   logic         snapshot_answered;
@@ -64,6 +70,7 @@ module bru_regs #(
   logic         read_finish;
   logic         node_base_write;
   logic         node_base_clk;
+  logic         launch_clk;
   logic         read_data_clk;
   logic [31:0]  local_word;
   logic [31:0]  captured_word;
@@ -125,35 +132,46 @@ module bru_regs #(
 
   // Decode the host access
   assign reg_ack = acknowledge & ~reg_rst;
-  assign access_idle = reg_req & ~acknowledge & ~start_request & ~snapshot_request;
+  // A start request held across a register reset belongs to no host access
+  assign access_idle = reg_req & ~acknowledge & ~(start_request & ~start_held) & ~snapshot_request;
   assign start_write = reg_write & (reg_addr == ADDRESS_CONTROL) & reg_wdata[0];
   assign snapshot_read = ~reg_write & ((reg_addr == ADDRESS_STATUS) | (reg_addr == ADDRESS_CONFLICT_READ) | (reg_addr == ADDRESS_CONFLICT_WRITE) | ((reg_addr >= ADDRESS_ROOT_FIRST) & (reg_addr <= ADDRESS_ROOT_LAST)));
   assign local_finish = access_idle & ~start_write & ~snapshot_read;
 
-  // Launch a core request once the previous answer has returned to zero
-  assign start_launch = access_idle & start_write & ~notice_sync & (start_answer_sync == 2'b00);
+  // Launch a core request once the previous one has been answered and the answer has returned to zero
+  assign start_launch = access_idle & start_write & ~start_request & ~notice_sync & (start_answer_sync == 2'b00) & ~reg_rst;
   assign snapshot_launch = access_idle & snapshot_read & ~notice_sync & ~snapshot_ack_sync;
 
   // Finish a core access, from the notice when the core is in reset
-  assign start_accepted = start_request & start_answer_sync[0];
-  assign start_refused_now = (access_idle & start_write & notice_sync) | (start_request & ~start_answer_sync[0] & (start_answer_sync[1] | notice_sync));
+  assign start_answered = start_answer_sync[0] | start_answer_sync[1] | notice_sync;
+  assign held_answered = start_request & start_held & start_answered;
+  assign start_accepted = start_request & ~start_held & start_answer_sync[0];
+  assign start_refused_now = (access_idle & start_write & notice_sync) | (start_request & ~start_held & ~start_answer_sync[0] & (start_answer_sync[1] | notice_sync));
   assign snapshot_answered = (access_idle & snapshot_read & notice_sync) | (snapshot_request & (snapshot_ack_sync | notice_sync));
   assign start_finish = start_accepted | start_refused_now;
   assign read_finish = (local_finish & ~reg_write) | snapshot_answered;
 
   // Access sequence
+  // A register reset keeps a start request raised until the core answers it
+  // (accepted, refused, or in reset), unacknowledged and marked as held, so
+  // that the core takes a start either with the words copied at its launch
+  // or not at all.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       acknowledge <= 1'b0;
-      start_request <= 1'b0;
+      start_request <= start_request & ~start_answered;
+      start_held <= start_request & ~start_answered;
       snapshot_request <= 1'b0;
       start_refused <= 1'b0;
       snapshot_valid <= 1'b0;
     end else begin
       if (start_launch) begin
         start_request <= 1'b1;
-      end else if (start_finish) begin
+      end else if (start_finish | held_answered) begin
         start_request <= 1'b0;
+      end
+      if (held_answered) begin
+        start_held <= 1'b0;
       end
       if (snapshot_launch) begin
         snapshot_request <= 1'b1;
@@ -215,6 +233,22 @@ module bru_regs #(
         parent_count <= reg_wdata[9:0];
       end
     end
+  end
+
+  // Copy of the configuration words at each start launch, which the core
+  // captures; it changes only at a launch, which waits for the previous
+  // start's answer to return to zero
+  bru_clock_gate launch_gate (
+    .clk        (reg_clk),
+    .enable     (start_launch),
+    .test_enable(scan_en),
+    .gated_clk  (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_node_base <= node_base;
+    launch_leaf_count <= leaf_count;
+    launch_parent_count <= parent_count;
   end
 
   // Read data
@@ -306,9 +340,9 @@ module bru_regs #(
       cfg_leaf_count <= '0;
       cfg_parent_count <= '0;
     end else begin
-      cfg_node_base <= node_base;
-      cfg_leaf_count <= leaf_count;
-      cfg_parent_count <= parent_count;
+      cfg_node_base <= launch_node_base;
+      cfg_leaf_count <= launch_leaf_count;
+      cfg_parent_count <= launch_parent_count;
     end
   end
 

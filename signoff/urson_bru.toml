@@ -141,9 +141,9 @@ reason = "request and acknowledge levels of the start, snapshot and reset-notice
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.node_base", "regs.leaf_count", "regs.parent_count"]
+from = ["regs.launch_node_base", "regs.launch_leaf_count", "regs.launch_parent_count"]
 to = ["regs.cfg_node_base", "regs.cfg_leaf_count", "regs.cfg_parent_count"]
-reason = "configuration words are held while the start request is high and are captured in the core only under the synchronized request"
+reason = "the copy of the configuration words taken at a start's launch changes only at the next launch, which waits until the core's answer to the previous start has returned to zero (a start held across a register reset included); the core captures it only under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
