@@ -87,8 +87,9 @@ finish: route
 	$(FLOW_STAMPS) record
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_report_corners
 
-# Repair hold at the fast corner and setup at the slow corner on the routed
-# database, each in a session with one corner, then recover leakage by Vt.
+# Repair hold at the fast and then the slow corner, and setup at the slow
+# corner, on the routed database, each in a session with one corner, then
+# recover leakage by Vt.
 # Every change is a swap between Vt flavors, so no wire changes and the GDS
 # is written again from the same routing. The result is the flow variant
 # eco, which sign-off reads.
@@ -105,9 +106,13 @@ eco: finish
 	  URSON_ECO_PASS=hold URSON_ECO_MARGIN=$(ECO_HOLD_MARGIN) \
 	  URSON_ECO_INPUT=$(FLOW_RESULTS)/6_final.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_hold.odb \
 	  URSON_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(FLOW_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_hold_slow CORNERS=slow \
+	  URSON_ECO_PASS=hold URSON_ECO_MARGIN=$(ECO_HOLD_MARGIN) \
+	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_0_eco_hold.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_hold_slow.odb \
+	  URSON_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 	$(FLOW_ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco_setup CORNERS=slow \
 	  URSON_ECO_PASS=setup URSON_ECO_MARGIN=$(ECO_SETUP_MARGIN) \
-	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_0_eco_hold.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  URSON_ECO_INPUT=$(ECO_RESULTS)/6_0_eco_hold_slow.odb URSON_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  URSON_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc

@@ -122,11 +122,13 @@ proc faster_master {master} {
   return [flavor_master $master $next]
 }
 
-# Repair hold at the fast corner by clocking the endpoint's macro earlier
+# Repair hold by clocking the endpoint earlier
 # Each macro has a clock buffer of its own, hung on the register tree after
 # the tree is built, so a faster flavor of that buffer moves only the macro's
-# clock: about 9 ps at FF from RVT to LVT. A miss at a register is left for
-# sign-off to report, since only a new cell could mend it here.
+# clock: about 9 ps at FF from RVT to LVT. A register's clock comes from the
+# leaf buffer of its cluster (at most 32 registers), which moves only that
+# cluster. A late cluster copy of a gate left a scan-input hold miss at SS in
+# route-13.
 if {$pass eq "hold"} {
   set rounds 0
   while {[worst_slack min] < $margin && $rounds < 20} {
@@ -144,11 +146,15 @@ if {$pass eq "hold"} {
       puts [format "Hold: %.1f ps at %s, a port, left for sign-off" $slack $endpoint]
       break
     }
-    if {![[$inst getMaster] isBlock]} {
-      puts [format "Hold: %.1f ps at %s, not a macro pin, left for sign-off" $slack $endpoint]
+    if {[[$inst getMaster] isBlock]} {
+      set clock_pin [$inst findITerm clk]
+    } else {
+      set clock_pin [$inst findITerm CLK]
+    }
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      puts [format "Hold: %.1f ps at %s, no clock pin found, left for sign-off" $slack $endpoint]
       break
     }
-    set clock_pin [$inst findITerm clk]
     set clock_net [$clock_pin getNet]
     set buffer NULL
     foreach iterm [$clock_net getITerms] {
@@ -156,7 +162,8 @@ if {$pass eq "hold"} {
         set buffer [$iterm getInst]
       }
     }
-    if {$buffer eq "NULL" || [llength [$clock_net getITerms]] != 2} {
+    set sinks [expr {[llength [$clock_net getITerms]] - 1}]
+    if {$buffer eq "NULL" || $sinks > ([[$inst getMaster] isBlock] ? 1 : 32)} {
       puts [format "Hold: %.1f ps at %s, whose clock buffer is shared, left for sign-off" $slack $endpoint]
       break
     }
