@@ -140,7 +140,7 @@ if {$pass eq "hold"} {
     set inst NULL
     set cells [get_cells -quiet -of_objects [get_property $path_end endpoint]]
     if {[llength $cells] == 1} {
-      set inst [$block findInst [get_full_name $cells]]
+      set inst [sta::sta_to_db_inst $cells]
     }
     if {$inst eq "NULL"} {
       puts [format "Hold: %.1f ps at %s, a port, left for sign-off" $slack $endpoint]
