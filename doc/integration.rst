@@ -59,6 +59,12 @@ relation between them. You can derive ``reg_clk`` from any source, a division of
 pin, so the top must bring ``reg_clk`` to the block as a clock of its own and constrain
 those ports on it at the boundary.
 
+Either clock may stop, or change its period, while the block runs, provided that no
+high or low phase is shorter than at its period in the table below. While ``clk`` is
+stopped, the block answers local accesses within two ``reg_clk`` cycles, and a start or
+a snapshot read completes once ``clk`` runs again. While ``reg_clk`` is stopped, a
+pass runs on to its end.
+
 .. list-table::
    :header-rows: 1
 
@@ -126,9 +132,10 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pin. Each feeds only
-a two-flop reset synchronizer in its own domain, and the handshake outputs
-(``tri_ready``, ``sched_ready``, ``node_valid``, ``reg_ack``) are also forced low by their
-domain's raw pin. The path from each reset pin to its synchronizer's first stage is
+a two-flop reset synchronizer in its own domain. The handshake outputs (``tri_ready``,
+``sched_ready``, ``node_valid``, ``reg_ack``) are gated by the synchronized reset, so
+they fall at the second rising edge of their clock after the pin falls. A beat, node
+or acknowledge that transfers at an earlier edge is a normal transfer. The path from each reset pin to its synchronizer's first stage is
 bounded at one core period.
 
 Hold each reset low for at least three cycles of its own clock, with that clock

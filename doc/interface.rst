@@ -55,7 +55,7 @@ valid is raised it stays high, with its data unchanged, until the beat is taken.
 may rise and fall in any cycle. The block keeps this rule on ``node_*``, and you must
 keep it on ``tri_*`` and ``sched_*``. While ``node_valid`` is low, ``node_data``,
 ``node_byte_en`` and ``node_addr`` hold the last node presented, or 0 after a core
-reset.
+reset. In the cycle in which a core reset takes effect they are not specified.
 
 FP32 values must be finite.
 
@@ -140,9 +140,14 @@ An access is a four-phase handshake on ``reg_clk``:
    ``reg_ack`` low.
 
 An access to a local register is answered within two ``reg_clk`` cycles. A start and a
-read of a core result take a round trip through the core. While both clocks run and
-neither reset is asserted, each phase of the block completes within 10 ``reg_clk``
-cycles.
+read of a core result take a round trip through the core. Every other access is local,
+a write of 0 to CONTROL and writes to read-only or unused addresses included. While both
+clocks run and neither reset is asserted, each phase of the block completes within 4
+``reg_clk`` cycles plus 6 ``clk`` cycles (10 ``reg_clk`` cycles at equal periods). The
+request and the answer each pass a two-flop synchronizer and a register, and a start or
+snapshot read first waits for the previous one's handshake to return to zero. The first
+start after a register reset that met a start can also wait for that start's answer,
+and completes within 4 ``reg_clk`` cycles plus 12 ``clk`` cycles.
 
 .. list-table:: Registers (word address)
    :header-rows: 1
@@ -266,15 +271,20 @@ Pass sequencing at the ports
 A pass runs as follows:
 
 #. You write NODE_BASE, LEAF_COUNT and PARENT_COUNT, then start the pass.
-#. ``tri_ready`` rises a few cycles after the accepted start and stays high until the
+#. ``tri_ready`` rises at the second ``clk`` edge after the core accepts the start, no
+   later than one ``clk`` cycle after the start's ``reg_ack`` rises. It stays high until the
    LEAF_COUNT-th beat with ``tri_last`` high has been taken, one beat a cycle. Outside
    that window it is low.
 #. ``sched_ready`` is high only during a pass, and only until PARENT_COUNT descriptors
    have been taken. It may fall at any time inside that window. Descriptors can be
    taken while triangles are still arriving.
 #. The block sends one node for each descriptor, in descriptor order, to its node
-   address. ``node_ready`` may stay low for any time. Nodes then wait inside the block,
-   up to the staging depth, and the block stops taking descriptors until they drain.
+   address. ``node_ready`` may stay low for any time. Up to 66 nodes then wait inside
+   the block (64 staged and 2 in the output stage), and the block stops taking
+   descriptors until they drain. Before the first node is accepted the block takes at
+   most 68 descriptors: 64 under the staging credit, which counts parents in flight
+   and staged nodes, 2 more whose nodes fill the output stage, and 2 in the descriptor
+   queue.
    Once ``node_ready`` is high again, the waiting nodes leave back to back, one a cycle.
    No node is lost or reordered.
 #. When all writebacks are done and L1 has taken PARENT_COUNT nodes, busy falls and
@@ -344,11 +354,12 @@ Requests that meet
        STATUS.start_refused. A snapshot read returns
        the last snapshot words with busy and done 0.
    * - Register reset in the middle of a register handshake
-     - ``reg_ack`` falls or stays low, and the register side drops its request to the
-       core. A local access may or may not have been performed, and the reset clears
-       it in both cases. A start has either been accepted, and its pass runs, or not
-       (the order is free). You lower ``reg_req``, or hold it to have the access
-       performed after the reset.
+     - ``reg_ack`` falls or stays low. A local access may or may not have been
+       performed, and the reset clears it in both cases. A snapshot read is dropped. A
+       start that has been sent to the core is either accepted with the words written
+       before the reset, and its pass runs, or not (the order is free), and the block
+       sends no other start until the core has answered it. You lower ``reg_req``, or
+       hold it to have the access performed after the reset.
    * - Core reset in the middle of a register handshake
      - A local access completes as usual. A start completes as accepted or refused
        (the order is free) and no pass runs after the reset. A snapshot read completes

@@ -165,7 +165,8 @@ a time would cost about 1.5 cycles a parent. The arbiter then also considers the
 descriptor, after the current one, under the same rule and only in banks that neither
 the write nor a pending child of the current parent uses. Its last child is granted no
 earlier than the cycle after the current parent's last child, which keeps parents in
-order, and its refusals are not counted. The leaf-phase wait and the level barrier
+order: when all its pending children could be granted, the highest-numbered one waits.
+Its refusals are not counted. The leaf-phase wait and the level barrier
 apply to it as to the current descriptor.
 
 Arithmetic
@@ -266,8 +267,9 @@ Staging credit
 
 Pass done
    The pass is done when PARENT_COUNT writebacks have been granted and PARENT_COUNT
-   nodes have been accepted by L1. With PARENT_COUNT = 0 it is done when the leaf phase
-   ends. The last parent of a treelet is its root, and the box of the PARENT_COUNT-th
+   nodes have been accepted by L1. Busy falls and done rises at the second ``clk`` edge
+   after the edge at which L1 takes the last node. With PARENT_COUNT = 0 it is done
+   when the leaf phase ends. The last parent of a treelet is its root, and the box of the PARENT_COUNT-th
    writeback is kept as ROOT_BOX.
 
 Throughput
@@ -348,8 +350,11 @@ Clocks and resets
 Timing is closed with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV, setup and
 hold at SS and hold also at FF. The only signals that cross between the domains are the
 two reset synchronizers, the start, snapshot and reset-notice request and acknowledge
-pairs (each through ``bru_sync``), and the configuration and snapshot words, which are
-held stable while their request is high.
+pairs (each through ``bru_sync``), and the configuration and snapshot words. The core
+captures the configuration from a copy of NODE_BASE, LEAF_COUNT and PARENT_COUNT taken
+when the start request is launched, and the copy changes only at the next launch,
+after the core's answer has returned to zero. The snapshot words are held stable while
+their request is high.
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pin. Each feeds only
 a two-flop ``bru_reset_sync`` in its own domain, whose output asserts on the second
@@ -367,7 +372,10 @@ A register group of 16 bits or more with an enable has a ``bru_clock_gate``
 (``ICGx1_ASAP7_75t_R``) whose test enable is ``scan_en``. A gated group sees its
 synchronous reset only when its clock pulses, so each clock-gate enable is ORed with
 the domain's synchronized reset. Without this a stalled output register would keep a
-node of an aborted pass through a core reset.
+node of an aborted pass through a core reset. Two groups have no reset and no reset
+term: the captured snapshot words, which the register side reads during a core reset,
+and the launch copy of the configuration words, which a register reset must leave as it
+is while a start is held.
 
 Core reset alone
    The pass is aborted. The descriptor queue, the pipeline and the staging buffer are
@@ -377,9 +385,13 @@ Core reset alone
 
 Register reset alone
    The register file returns to its reset values, the captured snapshot words and
-   STATUS.start_refused clear, and any start or snapshot request to the core is
-   withdrawn. The core returns its acknowledges to 0 and runs any pass to its end with
-   the values it captured at the start.
+   STATUS.start_refused clear, and any snapshot request to the core is withdrawn. A
+   start request that the reset meets stays raised, without an acknowledge, until the
+   core answers it or raises its reset notice, and no new start is launched before that
+   answer has returned to zero. Since the core captures the copy taken at the launch,
+   such a start runs with the words written before the reset or not at all. Local
+   accesses after the reset are answered as usual. The core returns its acknowledges
+   to 0 and runs any pass to its end with the values it captured at the start.
 
 Reset notice
    The core holds a notice flag, whose reset value is 1, to make sure that the
@@ -544,13 +556,14 @@ run.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``cf8a451``, the last change to ``rtl/``. Its synthesized
-netlist, with scan flops and estimated taps, sized the core at 251.802 x 201.420 um
-(746 rows of 0.27 um, 4,663 sites of 0.054 um) for 52.01% starting utilization, and the
-die at 256.122 x 205.740 um (52,695 um\ :sup:`2`), with a margin of eight rows on every
-side. That outline is fixed from RTL freeze on: the flow takes the core size from
-``URSON_FROZEN_CORE`` in ``flow/config.mk`` and no longer from the netlist, so a later
-netlist changes only the utilization.
+The RTL is frozen at commit ``9b7b2cf``, the last change to ``rtl/``, which mends the
+register reset against a start and the four-bank lookahead. The outline was fixed at
+the earlier freeze, commit ``cf8a451``, whose synthesized netlist, with scan flops and
+estimated taps, sized the core at 251.802 x 201.420 um (746 rows of 0.27 um, 4,663
+sites of 0.054 um) for 52.01% starting utilization, and the die at 256.122 x 205.740 um
+(52,695 um\ :sup:`2`), with a margin of eight rows on every side. The flow takes the
+core size from ``URSON_FROZEN_CORE`` in ``flow/config.mk`` and no longer from the
+netlist, so a later netlist changes only the utilization.
 
 After timing closes, leakage recovery moves cells to higher threshold voltages until
 SLVT cells are at most 32% and RVT cells at least 30% of the standard cells (fill, tap
