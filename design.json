@@ -65,7 +65,8 @@
       "+test=core_reset +case=reset",
       "+test=register_reset +case=random2",
       "+test=start_reset",
-      "+test=protocol +case=random1"
+      "+test=protocol +case=random1",
+      "+test=clock_ratios +case=reset +watchdog_us=1000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,15 +45,18 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$t
   exit 1
 fi
 
-# Run each entry of the run list
+# Run one bench binary and judge its log
 passed=0
 failed=0
-for plusargs in "${runs[@]}"; do
-  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log="$out/${name//[^A-Za-z0-9_=,.-]/_}.log"
+judge_run() {
+  local name=$1
+  local folder=$2
+  local binary=$3
+  shift 3
+  local log="$folder/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  local start status seconds last reason
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  timeout 300 "$out/obj/bench" $plusargs "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$binary" "$@" "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(python3 -c "import time; print('%.1f' % (time.time() - $start))")
 
@@ -68,7 +71,37 @@ for plusargs in "${runs[@]}"; do
     reason=$(grep -m 1 'BENCH FAIL' "$log" || echo "exit $status, last line: $last")
     echo "$name: FAIL (${seconds} s) $reason"
   fi
+}
+
+# Run each entry of the run list
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  # shellcheck disable=SC2086
+  judge_run "$name" "$out" "$out/obj/bench" $plusargs
 done
+
+# Build and run the four-bank bench in its own folder. It sets BANKS = 4 on
+# its own instance, which the sign-off bench may not do, so design.json does
+# not list it.
+banks4_top=urson_bru_banks4_tb
+banks4_out=$out/banks4
+mkdir -p "$banks4_out"
+banks4_sources=()
+for file in "${models[@]}" "${rtl_files[@]}" tests/tb/urson_bru_banks4_tb.sv; do
+  if [[ ! " ${banks4_sources[*]} " =~ " ${file} " ]]; then
+    banks4_sources+=("$file")
+  fi
+done
+echo "building $banks4_top from ${#banks4_sources[@]} files"
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale "$timescale" \
+    --top-module "$banks4_top" -Mdir "$banks4_out/obj" -o bench --build-jobs 4 "${banks4_sources[@]}" \
+    > "$banks4_out/build.log" 2>&1; then
+  judge_run banks4 "$banks4_out" "$banks4_out/obj/bench"
+else
+  grep -m 20 '%Error' "$banks4_out/build.log"
+  failed=$((failed + 1))
+  echo "banks4: FAIL (build, see $banks4_out/build.log)"
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

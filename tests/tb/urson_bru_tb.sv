@@ -103,14 +103,29 @@ module urson_bru_tb;
 
   // Clocks
   real period_ns;
+  real clk_half_ns;
+
+  // Clock restart, parked low
+  bit park_clocks = 1'b0;
+  bit clk_parked = 1'b0;
+  bit reg_clk_parked = 1'b0;
+  real clk_restart_ns = 0.0;
+  real reg_restart_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = DEFAULT_PERIOD_NS;
     end
+    clk_half_ns = period_ns / 2.0;
     clk = 1'b0;
     forever begin
-      #(period_ns / 2.0);
+      #(clk_half_ns);
+      if (!clk && park_clocks) begin
+        clk_parked = 1'b1;
+        wait (!park_clocks);
+        clk_parked = 1'b0;
+        #(clk_restart_ns);
+      end
       clk = ~clk;
     end
   end
@@ -121,18 +136,40 @@ module urson_bru_tb;
     #(REG_PHASE_NS);
     forever begin
       #(REG_HALF_PERIOD_NS);
+      if (!reg_clk && park_clocks) begin
+        reg_clk_parked = 1'b1;
+        wait (!park_clocks);
+        reg_clk_parked = 1'b0;
+        #(reg_restart_ns);
+      end
       reg_clk = ~reg_clk;
     end
   end
 
-  // Failure report
+  // Park both clocks low, then restart them with a new clk period and first rising edges
+  task automatic set_clocks(input real clk_period, input real clk_first_ns, input real reg_first_ns);
+    park_clocks = 1'b1;
+    wait (clk_parked && reg_clk_parked);
+    clk_half_ns = clk_period / 2.0;
+    clk_restart_ns = clk_first_ns;
+    reg_restart_ns = reg_first_ns;
+    #(1.0);
+    park_clocks = 1'b0;
+    @(posedge clk);
+    @(posedge reg_clk);
+  endtask
+
+  // Failure report, led by the trial in progress where a test names one
   bit failed = 1'b0;
+  string trial_label = "";
 
   task automatic fail(input string reason);
+    string message;
+    message = trial_label == "" ? reason : {trial_label, ": ", reason};
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s", reason);
-      $error("%s", reason);
+      $display("BENCH FAIL %s", message);
+      $error("%s", message);
     end
     $finish;
   endtask
@@ -237,7 +274,7 @@ module urson_bru_tb;
       $display("node %0d of case %s differs", nodes_seen, case_name);
       $display("  expected address %h data %h", expected_address, expected[319:0]);
       $display("  got      address %h data %h", node_addr, node_data[319:0]);
-      fail($sformatf("node %0d mismatch", nodes_seen));
+      fail($sformatf("node %0d mismatch at address %h, expected %h", nodes_seen, node_addr, expected_address));
     end
     node_cycle[nodes_seen] = clock_cycle;
     nodes_seen = nodes_seen + 1;
@@ -422,6 +459,18 @@ module urson_bru_tb;
 
   // Register host
   int last_ack_cycle = 0;
+
+  // Rise times of the last request and acknowledge
+  real request_rise_ns = 0.0;
+  real ack_rise_ns = 0.0;
+
+  always @(posedge reg_req) begin
+    request_rise_ns = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+  end
 
   task automatic reg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -1477,6 +1526,297 @@ module urson_bru_tb;
     check_results(1'b0);
   endtask
 
+  // Clock ratios
+  localparam real REG_PERIOD_NS = 2.0 * REG_HALF_PERIOD_NS;
+
+  localparam logic [31:0] NEXT_PASS_BASE = 32'h8CC6_EF21;
+
+  // Host steps after the reset
+  localparam int AFTER_NOTHING = 0;
+  localparam int AFTER_WRITE = 1;
+  localparam int AFTER_START = 2;
+
+  string ratio_label = "";
+
+  // Restart the clocks with clk edges phase_ns ahead of reg_clk edges
+  task automatic clock_ratio(input real clk_period, input real phase_ns);
+    set_clocks(clk_period, 1.0, 1.0 + phase_ns);
+    ratio_label = $sformatf("clk %0.2f ns, reg_clk %0.1f ns, phase %0.2f ns", clk_period, REG_PERIOD_NS, phase_ns);
+  endtask
+
+  function automatic string reset_place(input real lead_ns);
+    if (lead_ns >= 0.0) begin
+      return $sformatf("reset pin %0.1f ns before the start request", lead_ns);
+    end
+    return $sformatf("reset pin %0.1f ns after the start request", -lead_ns);
+  endfunction
+
+  function automatic real cycles_of(input real time_ns);
+    return time_ns / REG_PERIOD_NS;
+  endfunction
+
+  // Raise a start at a falling reg_clk edge, with the register reset pin
+  // falling lead_ns before it and held low for five reg_clk cycles. The host
+  // drops the request once the reset has acted, unless it was acknowledged.
+  task automatic start_against_register_reset(input real lead_ns, output bit acknowledged);
+    int low_edges;
+    acknowledged = 1'b0;
+    @(posedge reg_clk);
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_write = 1'b1;
+        reg_addr = CONTROL;
+        reg_wdata = 32'h1;
+        reg_req = 1'b1;
+
+        // Hold the request
+        low_edges = 0;
+        while (!acknowledged && low_edges < 3) begin
+          @(posedge reg_clk);
+          #(SETTLE_NS);
+          if (reg_ack === 1'b1) begin
+            acknowledged = 1'b1;
+          end else if (!reg_rst_n) begin
+            low_edges = low_edges + 1;
+          end
+        end
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_write = 1'(next_random());
+        reg_addr = 6'(next_random());
+        reg_wdata = next_random();
+      end
+      begin
+        #(3.5 * REG_PERIOD_NS - lead_ns);
+        reg_rst_n = 1'b0;
+        #(5.0 * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // Wait for the synchronized reset to fall
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+  endtask
+
+  // Write one register in the first cycles after the reset, answered locally
+  task automatic write_after_reset(input logic [5:0] address, input logic [31:0] data);
+    real trip;
+    reg_write_word(address, data);
+    trip = ack_rise_ns - request_rise_ns;
+    if (trip > 2.0 * REG_PERIOD_NS) begin
+      fail($sformatf("write of word %0d after the reset took %0.1f reg_clk cycles", address, cycles_of(trip)));
+    end
+  endtask
+
+  // A register reset meets a start: the pass programmed before the start
+  // runs with those words, or nothing changes. After the reset the host may
+  // write the next pass's words, and may start that pass, which runs the
+  // same case at another base.
+  task automatic start_meets_register_reset(input real lead_ns, input int after, output bit held);
+    logic [31:0] base;
+    logic [31:0] status;
+    logic [31:0] read_count;
+    logic [31:0] write_count;
+    logic [31:0] next_words [3];
+    bit acknowledged;
+    base = meta[0] + 32'h0100_0000 + 32'(pass_count) * 32'h0000_1000;
+    next_words = '{NEXT_PASS_BASE, 32'd11, 32'd5};
+    if (after == AFTER_START) begin
+      next_words = '{NEXT_PASS_BASE, meta[1], meta[2]};
+    end
+    if (after == AFTER_NOTHING) begin
+      next_words = '{'0, '0, '0};
+    end
+    held = 1'b0;
+    trial_label = {ratio_label, ", ", reset_place(lead_ns)};
+    program_pass(base, meta[1], meta[2]);
+    open_pass(base, int'(meta[1]), int'(meta[2]));
+    node_ready_mode = READY_HIGH;
+    start_streams(0, 0, 1'b0);
+    start_against_register_reset(lead_ns, acknowledged);
+
+    // Write the next pass's words
+    if (after != AFTER_NOTHING) begin
+      foreach (next_words[i]) begin
+        write_after_reset(6'(NODE_BASE + i), next_words[i]);
+      end
+    end
+
+    // Start the next pass, which is refused only while the first one runs
+    if (after == AFTER_START) begin
+      reg_write_word(CONTROL, 32'h1);
+      reg_read_word(STATUS, status);
+      if (status[START_REFUSED]) begin
+        $display("%s: start after the reset refused", trial_label);
+      end else begin
+        $display("%s: start after the reset accepted", trial_label);
+        pass_base = NEXT_PASS_BASE;
+      end
+    end
+
+    // Give a late start time to reach the core
+    repeat (12) @(posedge clk);
+    repeat (4) @(posedge reg_clk);
+
+    // Judge by what the core did
+    reg_read_word(STATUS, status);
+    if (after == AFTER_START && !status[BUSY] && tri_beats == 0) begin
+      fail($sformatf("no pass runs after two starts, STATUS %h", status));
+    end
+    if (status[BUSY] || tri_beats > 0 || descriptors_taken > 0 || nodes_seen > 0) begin
+      held = !acknowledged && pass_base == base;
+      if (acknowledged) begin
+        $display("%s: pass ran, start acknowledged", trial_label);
+      end else begin
+        $display("%s: pass ran, start never acknowledged", trial_label);
+      end
+      pass_count = pass_count + 1;
+      wait_pass_end(pass_cycle_limit());
+      check_results(1'b1);
+    end else begin
+      $display("%s: no pass started", trial_label);
+      if (status != 32'h2) begin
+        fail($sformatf("STATUS %h with no pass started, expected 2 from the earlier pass", status));
+      end
+      reg_read_word(CONFLICT_READ, read_count);
+      reg_read_word(CONFLICT_WRITE, write_count);
+      if (read_count != meta[5] || write_count != meta[6]) begin
+        fail($sformatf("no pass took a beat, but the counters read %0d and %0d, not the earlier pass's %0d and %0d",
+                       read_count, write_count, meta[5], meta[6]));
+      end
+      stop_stream_drivers();
+      @(negedge clk);
+      tri_open = 1'b0;
+      sched_open = 1'b0;
+      node_limit = nodes_seen;
+    end
+
+    // The registers keep what the host wrote after the reset
+    foreach (next_words[i]) begin
+      expect_word(6'(NODE_BASE + i), next_words[i], "configuration word after the reset");
+    end
+    trial_label = "";
+  endtask
+
+  // Sweep the reset pin over the start request at one ratio and phase
+  task automatic sweep_register_reset(input real clk_period, input real phase_ns, input int after);
+    bit held;
+    int held_count;
+    string steps [3] = '{"", ", next pass written after it", ", next pass written and started after it"};
+    clock_ratio(clk_period, phase_ns);
+    $display("%s: register reset against a start%s", ratio_label, steps[after]);
+    held_count = 0;
+    for (int k = 2; k >= -6; k--) begin
+      start_meets_register_reset(k * REG_PERIOD_NS + 0.3, after, held);
+      held_count = held_count + int'(held);
+    end
+    $display("%s: %0d starts met by the reset ran without reg_ack", ratio_label, held_count);
+    if (held_count == 0) begin
+      fail({ratio_label, ": no reset met a start in flight"});
+    end
+  endtask
+
+  // Round trips of starts and snapshot reads back to back, and of the first start after a reset
+  real worst_after_reset_ns = 0.0;
+  string worst_after_reset_ratio = "";
+
+  task automatic round_trips(input real clk_period);
+    real bound_ns;
+    real trip;
+    real worst_start_ns;
+    real worst_snapshot_ns;
+    real worst_reset_ns;
+    logic [31:0] status;
+    string kind;
+    bit acknowledged;
+    bit pattern [8] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
+    bound_ns = 4.0 * REG_PERIOD_NS + 6.0 * clk_period;
+    worst_start_ns = 0.0;
+    worst_snapshot_ns = 0.0;
+    worst_reset_ns = 0.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      clock_ratio(clk_period, (0.13 + 0.23 * phase) * (clk_period > REG_PERIOD_NS ? clk_period : REG_PERIOD_NS));
+      trial_label = ratio_label;
+
+      // Starts of empty passes and STATUS reads
+      reg_write_word(LEAF_COUNT, '0);
+      reg_write_word(PARENT_COUNT, '0);
+      for (int i = 0; i < 16; i++) begin
+        if (pattern[i % 8]) begin
+          kind = "start";
+          reg_write_word(CONTROL, 32'h1);
+          trip = ack_rise_ns - request_rise_ns;
+          worst_start_ns = trip > worst_start_ns ? trip : worst_start_ns;
+        end else begin
+          kind = "snapshot read";
+          reg_read_word(STATUS, status);
+          trip = ack_rise_ns - request_rise_ns;
+          worst_snapshot_ns = trip > worst_snapshot_ns ? trip : worst_snapshot_ns;
+        end
+        if (trip > bound_ns) begin
+          fail($sformatf("%s took %0.1f reg_clk cycles, above 4 reg_clk plus 6 clk cycles (%0.1f)", kind,
+                         cycles_of(trip), cycles_of(bound_ns)));
+        end
+      end
+
+      // First start after a register reset that met a start
+      for (int k = 1; k >= -4; k--) begin
+        start_against_register_reset(k * REG_PERIOD_NS + 0.3, acknowledged);
+        reg_write_word(CONTROL, 32'h1);
+        trip = ack_rise_ns - request_rise_ns;
+        worst_reset_ns = trip > worst_reset_ns ? trip : worst_reset_ns;
+        if (trip > worst_after_reset_ns) begin
+          worst_after_reset_ns = trip;
+          worst_after_reset_ratio = ratio_label;
+        end
+      end
+    end
+    trial_label = "";
+    $display("round trips at clk %0.2f ns, reg_clk %0.1f ns, in reg_clk cycles: start %0.1f, snapshot %0.1f, bound %0.1f",
+             clk_period, REG_PERIOD_NS, cycles_of(worst_start_ns), cycles_of(worst_snapshot_ns), cycles_of(bound_ns));
+    $display("round trip of the first start after a reset that met a start, at clk %0.2f ns: %0.1f reg_clk cycles",
+             clk_period, cycles_of(worst_reset_ns));
+    // Check the first start after the reset against its own bound, which adds
+    // the held start's answer and its return to zero
+    if (worst_reset_ns > bound_ns + 6.0 * clk_period) begin
+      fail($sformatf("first start after a reset took %0.1f reg_clk cycles, bound %0.1f", cycles_of(worst_reset_ns),
+                     cycles_of(bound_ns + 6.0 * clk_period)));
+    end
+  endtask
+
+  task automatic test_clock_ratios();
+    real sweep_clocks [11] = '{4.0, 4.0, 4.0, 9.0, 9.0, 9.0, 16.0, 16.0, 40.0, 40.0, 40.0};
+    real sweep_phases [11] = '{2.2, 0.7, 3.5, 0.5, 2.9, 6.1, 1.0, 9.0, 3.0, 23.0, 13.0};
+    int sweep_steps [11] = '{AFTER_NOTHING, AFTER_NOTHING, AFTER_START, AFTER_NOTHING, AFTER_NOTHING, AFTER_START,
+                             AFTER_WRITE, AFTER_START, AFTER_WRITE, AFTER_WRITE, AFTER_START};
+    real trip_clocks [9] = '{DEFAULT_PERIOD_NS, 4.0, 10.0, 12.0, 13.7, 14.0, 40.0, 51.3, 60.0};
+    load_case(case_name);
+    if (meta[5] == 0 && meta[6] == 0) begin
+      fail("case has no conflicts, so an unchanged counter cannot be told from a cleared one");
+    end
+
+    // Earlier pass, whose counters stand until a start is accepted
+    clock_ratio(4.0, 2.2);
+    $display("%s: earlier pass", ratio_label);
+    run_pass(meta[0], 0, 0, READY_HIGH, 1'b0);
+
+    // Register reset against a start
+    foreach (sweep_clocks[i]) begin
+      sweep_register_reset(sweep_clocks[i], sweep_phases[i], sweep_steps[i]);
+    end
+
+    // Round trips, with empty passes
+    open_pass(pass_base, 0, 0);
+    foreach (trip_clocks[i]) begin
+      round_trips(trip_clocks[i]);
+    end
+    $display("round trip after reset: worst %0.1f reg_clk cycles at %s", cycles_of(worst_after_reset_ns),
+             worst_after_reset_ratio);
+  endtask
+
   // Watchdog
   real watchdog_us = 100.0;
 
@@ -1579,6 +1919,7 @@ module urson_bru_tb;
       "register_reset": test_register_reset();
       "start_reset": test_start_reset();
       "protocol": test_protocol();
+      "clock_ratios": test_clock_ratios();
       default: fail({"unknown test ", test_name});
     endcase
 
