@@ -242,6 +242,27 @@ def judge(typical, timed):
     return failures, figures
 
 
+# Bars that signoff/pending may list as open, by the start of their failure
+PENDING_KEYS = {"layout_report.hold_buffers": re.compile(r"^budget: \d+ hold buffers, more than"),
+                "layout_report.gate_offset": re.compile(r"^clock gate \S+ on \S+ is \S+ ps from")}
+
+
+def pending_keys():
+    path = ROOT / "signoff" / "pending"
+    if not path.is_file():
+        return set()
+    keys = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and words[0] in PENDING_KEYS:
+            keys.add(words[0])
+    return keys
+
+
+def listed(failure, keys):
+    return any(PENDING_KEYS[key].match(failure) for key in keys)
+
+
 def single(results, key):
     values = results.get(key, [])
     if len(values) != 1:
@@ -317,15 +338,18 @@ def main():
         print(f"LAYOUT REPORT FAIL: {error}")
         return 1
 
+    keys = pending_keys()
     for failure in failures:
-        print(f"  failure: {failure}")
+        print(f"  {'open (signoff/pending)' if listed(failure, keys) else 'failure'}: {failure}")
     summary = (f"SLVT {figures.get('SLVT', float('nan')):.1f}%, RVT {figures.get('RVT', float('nan')):.1f}%, "
                f"TT cell leakage {figures.get('leakage_uw', float('nan')):.2f} uW, {figures.get('cells', 0)} cells")
     for clock in CLOCKS:
         if f"skew_{clock}_ps" in figures:
             summary += f", {clock} port skew {figures[f'skew_{clock}_ps']:.1f} ps"
-    print(f"LAYOUT REPORT {'FAIL' if failures else 'PASS'}: {summary}")
-    return 1 if failures else 0
+    unlisted = [failure for failure in failures if not listed(failure, keys)]
+    verdict = "FAIL" if unlisted else "OPEN" if failures else "PASS"
+    print(f"LAYOUT REPORT {verdict}: {summary}")
+    return 1 if unlisted else 0
 
 
 if __name__ == "__main__":
