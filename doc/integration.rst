@@ -5,10 +5,10 @@ Urson-BRU is placed once in every ray-tracing core as a flat hard macro. The fet
 unit feeds it from the west, its nodes go to L1 on the east, and the host reaches its
 registers, clocks, resets and scan from the south. The specification gives the
 outline, the pin table and the clocks, and the interface gives the behaviour at the
-ports. The figures in these notes come from release 1.1: run route-9, ``make release``
-at ``060e2eb`` from an empty build folder, and run route-8, which built the same layout
-with ``scan_en`` timed in ``shift`` and gave the same sign-off figures (see the runs
-table). Release 1.0 (run route-7) is described in the release notes.
+ports. The figures in these notes come from run route-13, ``make signoff`` at
+``8f3b2ce`` from an empty build folder: the layout of RTL commit ``9b7b2cf`` with the
+leaf-cluster clock tree (see the runs table). Releases 1.0 and 1.1 are described in the
+release notes.
 
 Pins
 ----
@@ -75,11 +75,11 @@ pass runs on to its end.
    * - ``clk``
      - ``func``
      - 941.176 ps (1.0625 GHz)
-     - 460 ps, 268 ps
+     - 441 ps, 249 ps
    * - ``reg_clk``
      - ``func``
      - 4 ns (250 MHz)
-     - 233 ps, 125 ps
+     - 249 ps, 141 ps
    * - ``clk``, ``reg_clk``
      - ``shift``
      - 5 ns (200 MHz)
@@ -94,7 +94,9 @@ The top must constrain:
 
 The insertion delays come from the sign-off's clock check, with the constraints'
 derates. The timing models carry the delays at each corner, and the top's
-clock tree must balance its own registers against them.
+clock tree must balance its own registers against them. Release 1.1 inserted 460 and
+268 ps on ``clk`` and 233 and 125 ps on ``reg_clk``, so a top balanced to that release
+must be balanced again.
 
 Port budgets
 ------------
@@ -208,12 +210,12 @@ that polarity. The netlist in the views is the stitched one.
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``reg_clk``
-     - 100
-     - not inverted
+     - 153
+     - inverted
 
 To shift, hold ``rst_n`` and ``reg_rst_n`` high, raise ``scan_en``, and run both clocks
 at 5 ns or slower. ``scan_en`` selects the scan input of every flop and opens every
-clock gate. Chains 0 to 6 need 2,425 shift cycles to load, and chain 7 needs 100, so
+clock gate. Chains 0 to 6 need 2,425 shift cycles to load, and chain 7 needs 153, so
 chain 7 can stop early or shift with the others. The scan ports have 40% of the shift
 period outside the block in each direction. Capture runs with ``scan_en`` low at the
 functional clocks, and its paths are the ``func`` mode's.
@@ -224,13 +226,13 @@ registers of each clock, and no earlier than that mean arrival. The ``shift`` mo
 times it so, at every SE pin of a scan flop and every test pin of a clock gate, setup
 at SS and hold at FF; the ``func`` mode holds it at 0, since it is low whenever the
 block runs at speed, in use and in the capture cycles of a test. The block distributes
-it with a buffer tree built from the placement of its 17,136 sinks: a port buffer and
+it with a buffer tree built from the placement of its 18,128 sinks: a port buffer and
 586 buffers in five levels, at most eight branches a buffer and 36 sinks a leaf buffer.
-The tree's own delay covers the hold time, so no buffer was added for hold. Sign-off
-figures for ``scan_en`` (run route-8): setup +2,106 ps at SS, the worst end a clock
-gate's test pin (``merge.pair_gate.gate``), and hold +81.2 ps at FF on ``clk``, the
-worst end a scan flop's SE pin behind a clock gate, with 2.0 ns of external delay
-allowed at setup and 0 at hold.
+The tree's own delay covers the hold time, so no buffer was added for hold. At the
+tree step of run route-13 the flow measured +1,860 ps of setup at SS and +127.5 ps of
+hold at FF on ``scan_en``, with 2.0 ns of external delay allowed at setup and 0 at
+hold; sign-off's ``shift`` mode, every scan path included, passes with +320 ps of setup
+at SS and +10.2 ps of hold at FF.
 
 Power and IR drop
 -----------------
@@ -247,24 +249,24 @@ strap along its length.
      - Value
      - Conditions
    * - Power
-     - 78.93 mW, of which 65.0 mW in the macros
+     - 80.45 mW, of which 64.98 mW in the macros
      - TT, on the workload (a full 512-box refit in 2.12 us), the macros at their
        typical view
    * - Static IR drop, ``VDD``
-     - 1.16% of the supply
+     - 1.17% of the supply
      - at that power, each macro at 3.5 mW on top of its Liberty power, fed over the
        M9 pins
    * - Static IR drop, ``VSS``
-     - 0.89%
+     - 0.90%
      - as above
    * - Leakage at TT
-     - 17.6 uW in the standard cells, 1,289 uW in the macros
+     - 20.2 uW in the standard cells, 1,289 uW in the macros
      - after leakage recovery; the macros' figure is an estimate from their typical view
 
 The specification allows 3% of static drop per rail. The block was closed against the
 whole of it, as if it were the only level between the supply and its cells. In the
 chip the drop in the top's grid up to the block's M9 pins adds to the block's own, so
-the top must keep its share within 3% - 1.16% = 1.84% on ``VDD`` and 2.11% on ``VSS``,
+the top must keep its share within 3% - 1.17% = 1.83% on ``VDD`` and 2.10% on ``VSS``,
 or the 3% must be shared out between the levels before the top is closed. The block's
 analysis feeds each M9 strap along its whole length, and bumps at a coarse pitch drop
 more on the thin M9 than that.
@@ -348,14 +350,18 @@ Clocks section, or with the one that the block's model and SPEF give at each cor
 What was run
 ------------
 
-``make release`` at ``060e2eb`` (run route-9) built the layout from an empty build
-folder, the same layout as run route-8, and ``signoff run --release`` passed every check
-on it: setup at SS (+8.0 ps) and hold at SS and FF (+6.0 ps at FF) in both modes,
-``scan_en`` included in ``shift``, with extracted parasitics and 5% OCV, port budgets and
-skew, slew, capacitance and fanout, clock-domain crossings, equivalence, gate-level
-simulation on the synthesized and final netlists, power, IR drop, DRC and LVS. The
-project's own scripts passed a shift through every chain of the final netlist, a
-four-state reset simulation of the RTL and the check of these views, in the same run.
+``make signoff`` at ``8f3b2ce`` (run route-13) built the layout of RTL ``9b7b2cf`` from an
+empty build folder and ran sign-off on it, which ended SIGNOFF OPEN: every check of the
+specification's limits passed, setup at SS (+20.0 ps) and hold at SS and FF (+10.2 ps
+at FF) in both modes with extracted parasitics and 5% OCV, port budgets and skew,
+slew, capacitance and fanout, clock-domain crossings, equivalence, gate-level
+simulation on the synthesized and final netlists, power, IR drop, DRC and LVS. Two
+bars of the configuration that are tighter than the specification's are missed and
+listed as open: clock-pin slew at TT (57.5 ps against 54; the specification allows 60)
+and power (80.45 mW against a goal of 78.9). The project's own scripts passed a shift
+through every chain of the final netlist and a four-state reset simulation of the RTL
+in the same run, and the views of the next section were written from that layout and
+passed their check.
 
 The following were not run:
 
@@ -370,21 +376,20 @@ The following were not run:
 Known limits and open items
 ---------------------------
 
-* Setup passes by 8.0 ps at SS and hold by 6.0 ps at FF, and the clock-pin slew at TT
-  is 59.2 ps against 60 ps, so the block has little margin for a top that loads its
-  ports more than the budgets assume.
+* Route-13 is not signed off: its two open sign-off items and two open layout-report
+  bars (7,698 hold buffers against 6,860, one gate 32.4 ps from the free-running
+  registers against 30) stand in ``signoff/pending``. The release for integration
+  remains release 1.1.
 * The hold figures are the block's alone, with the SDC's driving cells on the clock
   ports. A top whose clock reaches the ports with another slew than those cells give
-  moves every insertion delay inside the block, and 6.0 ps at FF leaves little room for
-  that: flat timing of the top with the block's SPEF should confirm hold inside it.
+  moves every insertion delay inside the block, and 10.2 ps at FF leaves little room
+  for that: flat timing of the top with the block's SPEF should confirm hold inside it.
 * The SRAM figures are estimates on a typical-only view, covered by the 10% derate.
-* The block uses 1.16% of the 3% IR allowance on its own. The top's share is what is
+* The block uses 1.17% of the 3% IR allowance on its own. The top's share is what is
   left (see Power and IR drop).
-* Hold buffers are 13,721 of the 82,837 standard cells (17%), most on flop-to-flop
-  paths between subtrees behind different clock gates, whose clocks the tree builder
-  did not balance (see runs route-7 and route-8). A better-balanced tree has not been tried.
 * A routed ECO that adds cells does not stay local: detailed routing reworks the whole
   block. A late functional or metal-only change therefore needs a full detailed route
-  of about 70 minutes and a new sign-off.
+  of about 60 minutes and a new sign-off.
 * No ATPG has been run.
-* Two branch arms of the RTL are reached only with ``BANKS`` = 4, which is not built.
+* ``BANKS`` = 4 is not built, and its arbiter is checked only by the project's four-bank
+  bench, outside sign-off.

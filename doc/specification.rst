@@ -467,10 +467,12 @@ The planned size was about 48,000 placed cells. Trial synthesis sets ``BANKS`` t
 value, 4 or 8, whose cell count comes nearest to that figure (8 is planned). The cell
 count and the BANKS decision are recorded in the runs table.
 
-The frozen RTL measures larger, and the planned size is corrected to the measured one:
+The RTL measures larger, and the planned size is corrected to the measured one:
 63,711 cells after synthesis and 84,990 standard cells in the routed block (run
-route-6, from ``scripts/layout_report.py`` on the layout after the ECO stage). The
-function is the same; the growth is in cells that the flow adds for timing. By class:
+route-6, RTL ``cf8a451``, from ``scripts/layout_report.py`` on the layout after the ECO
+stage). The function is the same; the growth is in cells that the flow adds for timing.
+The mended RTL of ``9b7b2cf`` adds the 52 flops of the launch copy and their clock
+gate, and synthesizes to 64,187 cells (run route-13). The budget by class, of route-6:
 
 .. list-table::
    :header-rows: 1

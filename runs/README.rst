@@ -42,3 +42,5 @@ Records:
   flow's hold against sign-off's, and three clock structures tried at the clock-tree
   stage, the last of which is the leaf-cluster tree.
 - ``route-12.rst``: the leaf-cluster tree routed and signed off, against release 1.1.
+- ``route-13.rst``: the mended RTL of ``9b7b2cf`` from an empty build folder to sign-off, the
+  hold miss at SS that a late cluster copy left and the ECO stage's new hold pass.

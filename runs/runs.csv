@@ -27,3 +27,4 @@ route-10,cf8a451,"make signoff at c29a319 from synthesis (trial C's tree): globa
 cts-chains,cf8a451,"placement repair to clock tree from route-9's global placement: as cts-no-split, leaf clusters chosen at scan stitching and chains ordered by cluster (trial F, the flow since e66fc8f); gates -13 to +14 ps, 6,578 hold buffers after the stage's repair",+14.2,,+16.7,,,,,251.8 x 201.4,
 route-11,cf8a451,"make signoff at 693391c from the clock tree (trial E's tree): 7 hold buffers added at global route; stopped in detailed routing for route-12",+10.3,,+19.5,0,,,,251.8 x 201.4,52.01% at the floorplan
 route-12,cf8a451,"make signoff at e66fc8f from placement repair (leaf-cluster tree, chains by cluster): GDS, ECO stage, sign-off (failed goals: power; record renewed after); 7,132 hold buffers",+20.2,0.0,+11.9,0,0,"75,514","11,919",251.8 x 201.4,52.01% at the floorplan
+route-13,9b7b2cf,"make eco at 9b7b2cf from an empty build folder (the mended RTL, leaf-cluster tree), ECO stage again with hold at SS (ad73bf9), make signoff at 8f3b2ce: SIGNOFF OPEN (clock-pin slew 57.5 ps against 54, power 80.45 mW against 78.9); 7,698 hold buffers",+20.0,0.0,+10.2,0,0,"77,135","12,139",251.8 x 201.4,55.01% at sign-off
