@@ -379,7 +379,10 @@ Known limits and open items
 * Route-13 is not signed off: its two open sign-off items and two open layout-report
   bars (7,698 hold buffers against 6,860, one gate 32.4 ps from the free-running
   registers against 30) stand in ``signoff/pending``. The release for integration
-  remains release 1.1.
+  remains release 1.1, which has a fault in its RTL (``cf8a451``): a register reset
+  asserted while a start access is in progress can start a pass with the wrong words,
+  those that the reset cleared or those written after it. The interface describes the
+  RTL of ``9b7b2cf``, which mends this fault and has no signed-off layout.
 * The hold figures are the block's alone, with the SDC's driving cells on the clock
   ports. A top whose clock reaches the ports with another slew than those cells give
   moves every insertion delay inside the block, and 10.2 ps at FF leaves little room

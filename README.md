@@ -48,9 +48,9 @@ configuration that are tighter than the specification's, both listed in
 - power, 80.45 mW against the 78.9 mW goal (64.98 mW in the macros, 7.63 mW in the
   clock tree).
 
-The layout report ends OPEN on two bars that `signoff/pending` lists: 7,698 hold
-buffers against 6,860, and `box_store.bank[1].wdata_gate` 32.4 ps from the
-free-running registers at SS against 30. The gate's row was added while the run went
+The layout report ends OPEN on two figures of the specification's Clock tree section
+that `signoff/pending` lists: 7,698 hold buffers against 6,860, and
+`box_store.bank[1].wdata_gate` 32.4 ps from the free-running registers at SS against 30. The gate's row was added while the run went
 on, so `make signoff` ended with exit status 1 at the report on the layout before the
 ECO stage; that report, run again, ends OPEN. The scan shift and the four-state reset
 check, the floorplan check on the routed layout and the hand-off views passed in the
@@ -102,12 +102,13 @@ The RTL is frozen at commit `9b7b2cf`. The outline was frozen at `cf8a451` and i
 unchanged: a core of 251.802 x 201.420 um and a die of 256.122 x 205.740 um (52,695 um²,
 a locked goal), fixed in `flow/config.mk` (see the specification's RTL freeze section).
 
-Open: route-13 is not signed off (SIGNOFF OPEN). It misses four bars that release 1.2
-set tighter than the specification's: clock-pin slew at TT (57.5 ps against 54), power
-(80.45 mW against 78.9), hold buffers (7,698 against 6,860) and one gate's offset from
-the free-running registers (32.4 ps against 30 at SS). Each stands in `signoff/pending`
-with its figure and cause. `make release` has not run on route-13. Release 1.2 is not
-made. See also the Open items below and the integration notes' Known limits section.
+Open: route-13 is not signed off (SIGNOFF OPEN). It misses two figures of the
+specification's Clock tree section, hold buffers (7,698 against 6,860, half of release
+1.1's 13,721) and one gate's offset from the free-running registers (32.4 ps against
+30 at SS), and two bars of release 1.2 that are tighter than the specification's,
+clock-pin slew at TT (57.5 ps against 54; the specification allows 60) and power
+(80.45 mW against 78.9). Each stands in `signoff/pending` with its figure and cause.
+`make release` has not run on route-13. Release 1.2 is not made. See also the Open items below and the integration notes' Known limits section.
 
 Targets against measured results. Figures come from run route-13, `make signoff` at
 `8f3b2ce` ([runs/route-13.rst](runs/route-13.rst)), on the layout after the ECO stage,
@@ -177,11 +178,12 @@ stage's scripts, the settings, the RTL, the constraints it reads and its recipe 
 
 ## Open items
 
-- Route-13 misses four bars of this configuration that are tighter than the
-  specification's (clock-pin slew 57.5 ps against 54, power 80.45 mW against 78.9,
-  7,698 hold buffers against 6,860, and `box_store.bank[1].wdata_gate` 32.4 ps from the
-  free-running registers at SS against 30); `signoff/pending` gives each figure and
-  cause. No further attempt was made on this layout.
+- Route-13 misses two figures of the specification's Clock tree section (7,698 hold
+  buffers against 6,860, and `box_store.bank[1].wdata_gate` 32.4 ps from the
+  free-running registers at SS against 30) and two bars of this configuration that are
+  tighter than the specification's (clock-pin slew 57.5 ps against 54, power 80.45 mW
+  against 78.9); `signoff/pending` gives each figure and cause. No further attempt was
+  made on this layout.
 - The hold figure at FF (+10.2 ps) is the block's alone; flat timing of a top with the
   block's SPEF should confirm hold inside the block (see the integration notes). The
   SRAM's timing view is typical only, so figures on paths that touch a macro are
